@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x128 = 6.0, fakeregfile_128x64 = 4.0 }
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.027]
