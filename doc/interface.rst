@@ -15,7 +15,7 @@ Clocks and resets
    * - Port
      - Meaning
    * - ``clk_core``
-     - 1.1 GHz core clock (909 ps). Every port but the register port is
+     - 1.1 GHz core clock (909 ps). The event and report links are
        sampled on its rising edge.
    * - ``rst_core_n``
      - Core reset, active low, synchronous to ``clk_core`` after a two-flop
@@ -29,6 +29,33 @@ Clocks and resets
 Both clocks must run while their resets are low. The minimum low times are
 derived in the specification (chapter Resets) from the synchronizer and
 distribution depths.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, held low in functional mode
+   * - ``scan_in``
+     - in
+     - 36
+     - chain inputs. Chains 0 to 3 are the spine's own, and chains
+       4 + 8 *k* to 11 + 8 *k* are those of ``u_slice``\ *k*.
+   * - ``scan_out``
+     - out
+     - 36
+     - chain outputs, numbered as ``scan_in``
+
+In shift mode both clocks run at 10 ns. The ``clk_reg`` flops join a
+``clk_core`` chain through a lockup latch.
 
 Event inputs
 ------------
@@ -237,8 +264,8 @@ Flush
 -----
 
 A flush, started by a register write, evicts every valid entry with cause
-flush. Each slice visits every set four times in a row, and each visit
-evicts the lowest valid way. Flush visits take every issue cycle ahead of
+flush. Each slice visits every set once for each way (four times), in a
+row, and each visit evicts the lowest valid way. Flush visits take every issue cycle ahead of
 events and aging visits, so events wait in the input buffers while a flush
 runs. A flush takes at least 1,024 cycles per slice. ``STATUS.flush_busy``
 is high from the write until every slice has issued its last flush visit.
@@ -306,7 +333,7 @@ The block takes no request while either reset is in effect in either domain.
      - rw
      - 0x1
      - [0] ``enable``: slices issue events. [1] ``aging_en``: aging visits
-       evict.
+       evict. Aging visits and age saturation go on with ``enable`` low.
    * - 0x0004
      - ``FLUSH``
      - rw
@@ -322,7 +349,8 @@ The block takes no request while either reset is in effect in either domain.
      - rw
      - 10
      - [4:0] cycles per tick as a power of two. A value below 6 is stored as
-       6.
+       6, and a value above 20 as 20, so that the 12-bit tick never jumps
+       when the 32-bit time wraps.
    * - 0x0010
      - ``PACE_RATE``
      - rw
@@ -387,7 +415,7 @@ that restarts its entry (count-full) counts as a hit and as an eviction.
 A configuration write takes effect in the slices at most 4 core cycles
 after the core takes the access. Events already inside a slice may be processed with
 the old or the new value. Changing ``TICK_SHIFT`` while entries are valid
-leaves their ages undefined until they are next seen or visited. A write to
+leaves their ages undefined until they are next seen or evicted. A write to
 ``CTRL.enable`` during a flush takes effect after the flush. The token bucket
 takes a new rate or depth from the next cycle, and a depth below the current
 token count lowers the count to the depth.
@@ -417,8 +445,9 @@ Resets
        initialization sweep after it.
      - ``evN_ready`` and ``rpt_valid`` are low. ``evN_ready`` rises once the
        sweep ends. A register access waits until the core is out of reset,
-       then completes once. Statistics then read 0 and configuration its
-       reset values.
+       then completes once. An access that the core took before the reset
+       is acknowledged once, and a read returns the value taken. Statistics
+       then read 0 and configuration its reset values.
    * - ``rst_reg_n``
      - the register port on both sides of the crossing
      - ``reg_ack`` is low. An access whose request the core took before the

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who reported the faults they could show with
+a failing case. Findings R1 to R10 come from that review and S1 to S5 from a
+second review of the corrected plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1. Event input buffer one entry short
+     - The port register takes an event in every cycle. With a registered
+       ready and two buffer entries, ready falls one cycle in three, so one
+       input takes at most 0.67 events per cycle and the block about 2.26.
+       A buffer that leaves out the port register overwrites an event when
+       the credits run out.
+     - high
+     - Three entries, and ready counts the event in the port register.
+     - ``test=lone_input`` and ``test=workload`` (``events_per_cycle``)
+   * - R2. Register port takes address and data before they are valid, and
+       mishandles resets
+     - ``reg_req`` settles 0.2 ns after a ``clk_reg`` edge and ``reg_addr``
+       3.9 ns after it, both within budget, and the core captures the
+       address at about 2.9 ns. ``rst_core_n`` alone during a read repeated
+       the access, and ``rst_reg_n`` alone let the core take a request from
+       the pins.
+     - high
+     - The whole bundle is registered on ``clk_reg`` and only the
+       registered request is synchronized. ``reg_rdata`` comes from a
+       ``clk_reg`` register. The handshake state on both sides is under
+       ``rst_reg_n``, and the core starts an access only out of reset.
+     - ``test=reset_reg``, ``test=reset_core``, ``test=regs`` and the
+       crossings check
+   * - R3. Replay behind a fill breaks the one-cycle same-set update
+     - The first two drops of a new flow reach one set on consecutive
+       cycles. The second is replayed, so the miss costs two extra cycles
+       and the hit behind it three.
+     - high
+     - No replay. The key of each event is compared in I with the fills in
+       flight to its set, and a match hits the fill's way in R.
+     - the slice pipeline protocol model and ``test=same_set``
+   * - R4. Saturating counts lose the drops of heavy flows
+     - With 9,000-byte packets the byte count saturates after 477,218
+       packets. The flow stays active and is not evicted, so every later
+       drop is lost.
+     - high
+     - A hit that would overflow a count reports the entry as count-full
+       and restarts it with the event.
+     - ``test=count_full``
+   * - R5. Ages wrap in 12 bits
+     - At ``tick_shift`` = 0 with aging off, last-seen times of 0, 3,000,
+       3,500 and 4,000 read as ages 104, 1,200, 700 and 200 at tick 4,200,
+       and a miss evicts the second way rather than the oldest.
+     - medium
+     - Every visit saturates ages at 2,048, forced visits reach each set
+       once per 1,024 ticks, ``age_limit`` is below 2,048 and
+       ``tick_shift`` at least 6.
+     - ``test=aging``
+   * - R6. Gated registers miss the synchronous reset, and the slices leave
+       reset a cycle after the spine
+     - A counter behind a clock gate that is closed during reset keeps its
+       power-up value. A slice that leaves reset late sends a credit that
+       the spine counts after its reset, and the counter reaches 11 for a
+       10-entry queue.
+     - medium
+     - Clock gates open during reset, the core reset reaches spine and
+       slices through equal depths, transport valid bits are reset, and the
+       minimum reset lengths are derived.
+     - sign-off gate-level runs from random starts, ``test=reset_core`` and
+       ``test=reset_both``
+   * - R7. Only 12 um between interface region and ways
+     - In a slice 180 um tall, two 84 um key macros leave 12 um for about
+       430 wires, about 80% of the horizontal tracks, beside their
+       repeaters, and the outline is fixed at RTL freeze.
+     - high
+     - The gap is sized from the wire count, at least 24 um, and the slice
+       is about 104 x 192 um.
+     - the slice's global route (first full pass) and the project's
+       floorplan check
+   * - R8. Stage R has no cycle to drive the macro addresses
+     - Address registers load at the end of I, on the edge at which the
+       macros sample, so read data arrives in U, which then needs about
+       1,040 ps of the 882 ps available.
+     - medium
+     - The issue choice drives the macro pins, and the macros' input
+       registers serve as address registers. An address stage is added if
+       placed timing misses.
+     - the slice's placed slow-corner timing of the issue-to-macro paths in
+       runs/
+   * - R9. Locked cell counts are twice the estimates
+     - The limits allow 38,000 cells for the slice and 30,000 for the top,
+       so a slice of 50,000 cells passes the size check.
+     - medium
+     - None. The locked value is a ceiling, because synthesis settings alone
+       move a count by half. The planned size is held at the first
+       synthesis, where ``WAYS`` is set to come nearest the estimate.
+     - trial synthesis cell counts in runs/
+   * - R10. Transport stages at fixed heights cross the middle of the spine
+       twice
+     - With stages at one and two thirds of the die height, the south
+       slices' events climb past their slices and come back, and the north
+       slices' reports drop and climb. Mid-spine then carries about 2,470
+       wires against 1,250 free tracks.
+     - medium
+     - Each slice's stages stand on its own route, with the event pins at
+       the south end of the partition edge and the report pins at the north
+       end.
+     - the top's global route and congestion map (first full pass)
+   * - S1. Wrong flow key in an eviction behind a fill
+     - A fill is followed in the next cycle by a miss to the same set that
+       evicts the way just filled. Its key word was read before the fill's
+       key landed, so the report carries the key of the flow evicted by the
+       fill.
+     - high
+     - The full key word of the youngest fill in flight to each way is
+       forwarded into the captured word and used for matching and masking.
+     - ``test=same_set``
+   * - S2. Port budgets seem to leave out the clock insertion delay
+     - Counted from the clock pin, the 0 ps minimum input delay would need
+       about 350 ps of hold padding on each of the 588 event inputs.
+     - medium
+     - None needed. Port budgets count from the mean clock arrival at the
+       port registers, so the insertion delay is not taken from them and
+       hold repair covers only the skew among port registers
+       (Specification, Clocking).
+     - the top's timing after the clock tree in the first full pass
+       (sign-off clocks and slack checks)
+   * - S3. State word read and written on one edge
+     - An update writes a state word on the edge at which a younger event
+       of the same set reads it. The 1R1W macro gives no defined result, and
+       the younger event counts from a wrong word.
+     - high
+     - Each completed write is kept one more cycle as a forwarding source,
+       and the 1R1W model returns X on a same-address collision.
+     - ``test=same_set`` in the four-state simulator
+   * - S4. Register bundle captured too early
+     - The registered request and the bundle left on the same ``clk_reg``
+       edge, and the core captured the bundle about 1.8 ns after launch,
+       with nothing bounding the bundle's paths.
+     - high
+     - The request reaches the synchronizer from a second ``clk_reg`` flop,
+       one cycle after the bundle, and the bundle's paths are bounded below
+       one ``clk_reg`` period.
+     - ``test=regs``, the crossings check and the SDC's max-delay bound
+   * - S5. Two report credits slow a run of misses
+     - With two credits and a credit round trip of six cycles or more, a
+       slice sends at most one report in three cycles, so each miss of a
+       run of capacity misses costs three cycles or more, not two.
+     - medium
+     - Landing buffers of four entries, and four credits.
+     - ``test=misses``

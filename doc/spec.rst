@@ -1,0 +1,865 @@
+Specification
+=============
+
+Design
+------
+
+The drop telemetry aggregator (``dta``) counts dropped packets per flow for
+the four packet pipelines of the switch. Each pipeline presents at most one
+drop event per cycle on a separate input link. The spine, which runs south to
+north through the middle of the block, hashes the flow key of each event,
+buffers the event and steers it through a 4x4 crossbar to one of four
+slices. Each slice holds a 4-way, 256-set table with the packet count, byte
+count and last-seen time of every flow it tracks. An entry leaves its table
+by capacity eviction, by aging, by flush, or when one of its counts would
+overflow, and every departure becomes a 256-bit report. The reports return
+to the spine, where they are merged into one queue and paced onto a single
+output to the CPU mirror port. A register port on its own clock carries
+configuration and statistics.
+
+The block is built in ASAP7 at 1.1 GHz as a top level (``dta``), which
+contains the spine, and one hardened partition (``dta_slice``) that is
+placed four times, as ``u_slice0`` to ``u_slice3``. The ports, registers and
+table behaviour seen from outside are given in the chapter Interface, and
+this chapter gives the design behind them.
+
+The number of ways per slice is the parameter ``WAYS``. It is 4 as planned,
+and may be set from 3 to 5 at the first synthesis so that the slice comes
+nearest its estimated size. The figures below are for 4 ways.
+
+Data flow
+---------
+
+An event passes through the input unit (``ev_in``), the crossbar
+(``ev_xbar``) and two transport stages to the partition input register of
+its slice (``slice_in``). In the slice it waits in the event queue, is
+issued, reads its set from every way, and updates, fills or evicts in the
+update lanes. A report made there waits in the slice's report buffer, goes
+back through two transport stages to the spine's landing buffer for that
+slice, and is merged into the report queue. The pacer (``rpt_pace``) moves
+it to the output register under ``rpt_valid``.
+
+Every link between spine and slices uses credits. The spine's crossbar holds
+the credits for each slice's event queue, and each slice holds the credits
+for its landing buffer in the spine. The report path is lossless, so a full
+report queue stops the merge, the landing buffers fill, the slices stop
+issuing work that can make a report, their event queues fill, the crossbar
+stops and finally ``evN_ready`` falls.
+
+Spine pipeline
+--------------
+
+Event path
+~~~~~~~~~~
+
+An event takes six register stages from its input port to the partition
+input register when nothing contends, which meets the specification's
+latency limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Unit
+     - Place
+   * - 1
+     - port register, with no logic ahead of it
+     - ``ev_in``
+     - at the event pins
+   * - 2
+     - input buffer, with the CRC-16 of the key
+     - ``ev_in``
+     - south end of the spine
+   * - 3
+     - crossbar output
+     - ``ev_xbar``
+     - south end, centre
+   * - 4, 5
+     - transport
+     - ``ev_xbar``
+     - on the route to the slice
+   * - 6
+     - partition input register
+     - ``slice_in``
+     - inside the slice at its pins
+
+Stage 2 computes the CRC-16 of the key and stores the slice and set it
+selects (Interface, Event inputs) with the event.
+
+Input buffer
+~~~~~~~~~~~~
+
+``evN_ready`` is a register, so the source learns of a full buffer only
+after three cycles: the ready register is loaded, the event is taken into
+the port register, and it is written into the buffer. The buffer therefore
+holds three entries, and ready counts the event in the port register with
+them. Ready is asserted for the next cycle when the buffer entries in use
+after this edge, plus one for an event that may be taken under the present
+ready, are at most two. An input whose head leaves in every cycle then
+keeps one entry in use and takes one event per cycle, and no event can find
+the buffer full. With two
+entries, ready would fall one cycle in three and one input could take at
+most 0.67 events per cycle.
+
+Crossbar and event credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each slice the crossbar holds a round-robin arbiter over the four input
+heads and a credit counter. It moves at most one event per slice per cycle,
+and only while that slice's counter is above zero. A head that loses waits,
+with the events behind it. Events of one input that go to one slice keep
+their order. Two inputs that present the same new flow in one cycle are
+ordered by the arbiter, and the first one fills the entry (see Fills and
+key forwarding).
+
+With uniform hashing and saturated inputs, an input-queued 4x4 crossbar is
+limited by head-of-line blocking to about 0.65 events per input and cycle,
+or 2.6 for the block. Each slice receives about 0.65 events per cycle and
+can take up to 0.91 at 10% misses, so the slices do not lower this figure.
+It is 18% above the required 2.2 events per cycle, provided that neither the
+input buffers nor the credits hold an input back. The workload run of the
+testbench measures the figure.
+
+The event credit round trip is eight cycles, one for each register in the
+loop. The crossbar spends a credit when it loads its output register. The
+event then passes the two transport stages and the partition input register
+and is loaded into the queue's registered head, directly when the queue is
+empty. Its pop at issue loads the ``ev_credit`` register, the spine
+registers the credit, and the counter counts it. A slice can take at
+most one event per cycle, so eight credits would keep it busy. The event
+queue holds ten entries, the round trip plus two, to absorb the extra issue
+cycle of each miss while the crossbar keeps sending.
+
+Transport
+~~~~~~~~~
+
+The two transport stages of each slice stand on the route of that slice
+between the crossbar and its pins, and no bus crosses the middle of the
+spine twice. The south slices' events stay below mid-height, and the north
+slices' reports stay above it. Every slice has the same transport depth, and
+the valid bits of the transport stages are reset.
+
+Report path
+~~~~~~~~~~~
+
+Reports come back through two transport stages to a landing buffer of four
+entries per slice. The slice holds four report credits, and ``rpt_credit``
+returns one when the merge takes an entry. The round trip is seven cycles,
+one for each register in the loop: the slice's report output register, two
+transport stages, the landing buffer, the ``rpt_credit`` register loaded
+when the merge takes the entry, the slice's credit input register and its
+credit counter. With four credits a slice can send four reports in seven
+cycles, 0.57 per cycle. A run of capacity misses makes one report every two
+cycles, because each miss takes two issue cycles, so the report credits do
+not slow it. With two credits a slice could send only two reports in seven
+cycles, and each miss of such a run would cost 3.5 cycles.
+
+A round-robin merge over the four landing buffers writes one report per
+cycle into the report queue, and keeps the order of each slice's reports.
+The queue has 64 entries and is built from four 64x64 1R1W macros, each
+holding 64 bits of every report. An entry can be read from the cycle after
+its write, and the queue does not read and write one address on the same
+edge.
+
+The pacer reads the queue head one cycle ahead and moves the report to the
+output register when the token bucket holds a whole token (Interface, Token
+bucket). The output register keeps the report until ``rpt_ready`` takes it.
+
+Slice pipeline
+--------------
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Q
+     - partition input register, and the event queue with a registered
+       head. A pop returns ``ev_credit``.
+   * - I
+     - issue. The choice drives the address and enables of all 12 macros
+       directly, and their own input registers sample it at the end of I.
+   * - R
+     - read data arrives. Keys are compared, valid is decoded (packets not
+       zero), ages are computed and the victim is chosen. The words are
+       captured beside the macros, brought up to date by forwarding.
+   * - U
+     - per-way update lanes perform the hit, fill, eviction or age rewrite
+       and load the write register.
+   * - W
+     - the write register drives the write port of the state macros, which
+       sample it at the end of W.
+   * - after W
+     - the written word is kept one more cycle in the completed-write
+       register as a forwarding source.
+
+Issue takes one piece of work per cycle, in this order of priority:
+
+#. the initialization sweep after reset,
+#. the key write of a fill,
+#. a flush visit,
+#. a forced aging visit,
+#. the event at the queue head, while ``CTRL.enable`` is set,
+#. an aging visit in a slot that nothing else uses.
+
+Work that can make a report issues only when the report buffer has a free
+entry (see Report buffer).
+
+Update lanes and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each way has an update lane beside its state macros. The lane holds
+the captured state word, the forwarding mux, the count adders, the write
+register and the completed-write register. The one-cycle loop runs from the
+write register through the forwarding mux and the adders back to the write
+register, and stays inside the lane. It has about 350 ps of logic in the
+882 ps that remain after setup uncertainty.
+
+The state word that an event reads can miss up to three older updates of
+the same set and way that are still in flight. Each lane brings it up to
+date from the youngest one, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Older update issued
+     - Its word when the younger event needs it
+     - Taken
+   * - 1 cycle earlier
+     - in the write register, during the younger event's U
+     - by the forwarding mux in U
+   * - 2 cycles earlier
+     - in the write register, during the younger event's R
+     - at capture in R
+   * - 3 cycles earlier
+     - in the completed-write register, during the younger event's R
+     - at capture in R
+   * - 4 or more cycles earlier
+     - in the macro
+     - read from the macro
+
+The update issued three cycles earlier is written on the same edge at which
+the younger event's read is sampled. The macro's read data is then
+undefined, and the completed-write register supplies the word. A hit to the
+set just updated completes in one cycle.
+
+The counts of the update one cycle ahead are not known while the younger
+event is in R, but its decision is. R applies that decision before choosing
+the victim: a way it hits or fills is valid with an age of zero, a way it
+evicts is empty, and a way whose age it saturates reads 2,048.
+
+Fills and key forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss fills the lowest empty way, or else evicts the way with the greatest
+age, ties going to the lowest way. The key table is single-port, so the
+fill writes its key word in an issue slot of its own, the cycle after the
+miss is found in R. A miss therefore costs one extra cycle, and nothing is
+replayed.
+
+The event issued just behind a fill reads the key table before the fill's
+key word lands. Each way therefore forwards the full key word of the
+youngest fill in flight to it into its captured key word, in place of the
+stale word read from the macro. For timing, the match against that key is
+made a cycle early. In I, the event's key is compared register to register
+with the key of the event ahead of it in the same set. In R, if that event
+filled a way, a match counts as a hit on that way and the stale key of the
+way is masked. A report of the way (a capacity eviction behind the fill, or
+a count-full restart) carries the forwarded key word, which is that of the
+flow that filled it.
+
+Count-full restart
+~~~~~~~~~~~~~~~~~~
+
+A hit that would take either count past its width reports the entry with
+cause count-full and restarts it with the packet and length of the event
+(Interface, Table behaviour). No drop is lost.
+
+Report buffer
+~~~~~~~~~~~~~
+
+The slice's report buffer holds four reports. Every issue that can make a
+report reserves one entry, and U returns the reservation when no report is
+made. Issue waits while no entry is free. A report therefore cannot stall
+in U, and the stages behind I do not stop. At most three pieces of work are
+in flight from I to U, and the fourth entry holds a report that waits for a
+credit.
+
+Aging
+~~~~~
+
+Time advances one tick every ``2^tick_shift`` cycles, and each slice keeps a
+separate time count (Interface, Time). The aging scan visits the sets in
+turn, one set per visit. A visit reads every way of its set, rewrites the
+last-seen time of any valid way older than 2,048 ticks to the current tick
+less 2,048, and, with aging enabled, evicts the oldest way whose age is
+above ``age_limit``. A visit that finds no free report entry only rewrites
+ages. Such a visit needs no report entry and runs even while the report path
+is stalled.
+
+When events leave no idle slot, a visit is forced ahead of them once
+``2^(tick_shift + 2)`` cycles, four ticks, have passed since the last visit.
+A round of the 256 sets then takes at most 256 x 4 = 1,024 ticks. A visit
+leaves every age at 2,048 or less, and an age grows by at most 1,024 before
+the set's next visit, so no age exceeds 3,072. Every age is thus below
+4,096 and reads correctly in 12 bits. Because ``age_limit`` is below 2,048,
+saturation cannot hide an entry that aging should evict. A forced visit can
+wait up to two cycles behind the key writes of two fills, which adds at most
+512 cycles to a round, or 8 ticks at ``tick_shift`` = 6.
+
+At ``tick_shift`` = 6 a forced visit takes one issue slot in 256, under 0.4%
+of the slots. Smaller values would cost more, which is why ``tick_shift`` is
+held at 6 or above.
+
+Flush
+~~~~~
+
+A flush runs the scan from set 0, with four visits to each set, each
+evicting the lowest valid way (Interface, Flush). Forced aging visits wait
+while a flush runs, because the flush empties the table. Each slice drives
+``st_flushing`` while its flush runs, and the spine forms
+``STATUS.flush_busy`` from the four.
+
+Initialization sweep
+~~~~~~~~~~~~~~~~~~~~
+
+After reset, issue writes zero to the state word of every way. Both state
+macros of a way are written in the same cycle, so the 256 sets take 128
+cycles. The key table is not cleared, because an entry is valid only when
+its packet count is not zero. The slice returns no event credit until the
+sweep has ended.
+
+Special cases
+~~~~~~~~~~~~~
+
+If the issue paths to the macros miss timing after placement, an address
+register stage is added after I and the forwarding depth grows by one. The
+forwarding table above then gains a row, and the key forwarding covers two
+events behind a fill.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Wrapper
+     - Count
+     - Size (um)
+     - Organization
+   * - key
+     - ``fakeram_256x128``, single port
+     - ``sram_sp_256x128``
+     - ``WAYS`` per slice
+     - 16.72 x 84.0
+     - one 128-bit key word per set
+   * - state
+     - ``fakeregfile_128x64``, 1R1W
+     - ``sram_1r1w_128x64``
+     - 2 x ``WAYS`` per slice
+     - 8.36 x 33.6
+     - one 64-bit state word per set, ``set[7]`` selects the macro
+   * - report queue
+     - ``fakeregfile_64x64``, 1R1W
+     - ``sram_1r1w_64x64``
+     - 4 at the top
+     - 8.36 x 28.0
+     - 64 bits of each report per macro
+
+Every macro sits behind a wrapper. The macros have simulation models written
+for the project from the pins of their Liberty views, because the kit's
+models have the wrong ports or none. The 1R1W model returns X on the read
+port when one address is read and written on the same edge, so a missing
+forwarding path shows as an unknown in four-state simulation. Clock gates
+(``clock_gate``, on ``ICGx1_ASAP7_75t_R`` with its test enable from
+``scan_en``) and synchronizers (``sync_2ff``) have wrappers as well.
+
+The macros have typical timing only, so they carry a 10% derate. Their read
+data is valid 218 ps after the clock and their setup is 50 ps, which become
+240 ps and 55 ps with the derate. Every timing figure that rests on the
+macros is an estimate.
+
+Register port
+-------------
+
+The register port is timed on ``clk_reg`` at the north edge, and only a
+registered request crosses into ``clk_core``. The whole bundle
+(``reg_write``, ``reg_addr``, ``reg_wdata``) is registered on ``clk_reg``
+together with ``reg_req``, so the 4.0 ns port budget is an ordinary
+``clk_reg`` path. A second ``clk_reg`` flop delays the request by one cycle
+and drives the core's synchronizer. When the core sees the request, the
+bundle has been stable in its registers for at least one ``clk_reg`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Loads
+   * - bundle
+     - ``clk_reg``
+     - none
+     - the pins, at every edge
+   * - first request flop
+     - ``clk_reg``
+     - ``rst_reg_n``
+     - ``reg_req``, at every edge
+   * - second request flop
+     - ``clk_reg``
+     - ``rst_reg_n``
+     - the first request flop
+   * - request synchronizer
+     - ``clk_core``
+     - none
+     - the second request flop
+   * - captured bundle
+     - ``clk_core``
+     - none
+     - the bundle, when the synchronized request is high, the core
+       acknowledge is low and the core is out of reset
+   * - core acknowledge and read data
+     - ``clk_core``
+     - ``rst_reg_n``, core copy
+     - set when the access is done, cleared when the synchronized request
+       falls
+   * - acknowledge synchronizer
+     - ``clk_reg``
+     - none
+     - the core acknowledge
+   * - ``reg_ack``
+     - ``clk_reg``
+     - ``rst_reg_n``
+     - the synchronized acknowledge
+   * - ``reg_rdata``
+     - ``clk_reg``
+     - none
+     - the core read data, when the synchronized acknowledge rises
+
+The paths of the bundle into the core and of the read data back into
+``clk_reg`` carry a maximum delay of 9 ns, one ``clk_reg`` period less 1 ns
+for the difference in insertion delay between the two clock trees, which
+the bound does not count. The bundle has thus settled at the core before
+the second request flop launches. The read data is held in the core from
+before the acknowledge rises, and the acknowledge needs two ``clk_reg``
+edges to cross, so it has settled too. The request and acknowledge paths
+into their synchronizers are bounded at one ``clk_core`` period.
+
+The handshake state on both sides belongs to ``rst_reg_n``, which is
+synchronized into each domain. A core reset alone therefore neither repeats
+nor loses an access that the core has taken, and the core starts an access
+only when it is out of reset. The synchronizers of the request and the
+acknowledge have no reset, and are cleared by the reset levels behind them
+(see Resets). Configuration, statistics and the pacer settings live in the
+core domain, and configuration reaches the slices as static ``cfg_*``
+signals through one register stage.
+
+Resets
+------
+
+Resets are synchronous throughout, because the kit's scan flops have no
+asynchronous reset. Each reset pin passes through a two-flop reset
+synchronizer in every domain that it resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Distribution
+     - Clears
+   * - ``rst_core_n``
+     - two ``clk_core`` flops
+     - two register stages, one in the spine and one at each destination
+     - every core register, in the spine and in all four slices
+   * - ``rst_reg_n``
+     - two ``clk_reg`` flops, and two ``clk_core`` flops
+     - none beyond the synchronizers
+     - the handshake state of the register port on both sides
+
+The core reset reaches the spine and the slices through the same number of
+stages, so every core register leaves reset on the same edge. This keeps
+the credit counters and the slices' queues in step and the four slices'
+time counts equal. The ``clock_gate`` wrapper opens the clock while its
+domain's reset is asserted, so gated registers take their reset values.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The first flop of a synchronizer can lose one edge when the pin changes
+within its sampling window. The synchronizer and distribution stages pass
+the asserted level on without shortening it.
+
+``rst_core_n`` must be low for at least 4 ``clk_core`` cycles. One lost edge
+and one asserted edge at every core register make two cycles the least that
+resets the core. The other two cycles are margin, and make the minimum equal
+to the four stages between the pin and the core registers.
+
+``rst_reg_n`` must be low for at least 4 ``clk_reg`` cycles. The core side
+of the handshake leaves reset about two ``clk_core`` cycles after the pin
+rises. Before then, the second request flop must have been cleared and its
+cleared level must have passed the core's request synchronizer, or the core
+could take an old request again. The ``clk_reg`` side takes the reset up to
+three ``clk_reg`` cycles after the pin falls (one lost edge and the two
+synchronizer flops), and clears the request flop then. The cleared level
+needs about three more ``clk_core`` cycles for its bounded path and the two
+unreset synchronizer flops. The pin must thus stay low for three ``clk_reg``
+periods plus about one ``clk_core`` period, which is rounded up to four
+cycles.
+
+Leaving reset
+~~~~~~~~~~~~~
+
+Every core register leaves reset on the same edge, so the spine counts the
+128 cycles of the initialization sweep itself. It raises
+``STATUS.init_done`` when the count ends, and ``evN_ready`` rises one cycle
+later. The crossbar's credit counters leave reset at ten. Events sent before
+a slice has finished its sweep wait in its event queue, and no credit
+returns until the sweep has ended. ``evN_ready`` thus rises at most 134
+cycles after ``rst_core_n`` rises, within the 160 cycles that the Interface
+gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - lost edge and reset synchronizer
+     - 3
+   * - distribution stages
+     - 2
+   * - initialization sweep, counted in the spine
+     - 128
+   * - ready register
+     - 1
+
+Clocking
+--------
+
+H-tree
+~~~~~~
+
+The ``clk_core`` tree is built by a script as an H-tree. A trunk on M7 runs
+from the ``clk_core`` pin at the middle of the south edge up the centre of
+the spine to the die centre. A bar on M6 crosses the spine there, and legs
+on M7 run north and south to the clock pins of the four partitions, which
+lie at the middle of each partition's spine-facing edge. The buffers stand
+at mirrored positions, so the wire lengths to the four taps are equal by
+construction. On the die given under Floorplan, a path from the pin to a tap
+is about 200 um of trunk, 25 um of bar and 102 um of leg, about 330 um in
+all.
+
+The tree uses double width and double spacing on M6. On M7 it keeps off the
+reserved tracks, and a double-width wire fills the two free tracks between
+two reserved ones. This leaves 48 nm to the reserved tracks, one and a half
+times the minimum spacing.
+
+The spine's own registers hang on a branch of the trunk that the tree
+builder makes, balanced to the partitions' internal clock latency as read
+from their timing views. One partition placed in both orientations lands its
+clock tap at the same height in each, because its clock pin is at the middle
+of its spine-facing edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Plan
+   * - tap arrival spread
+     - 20 ps
+     - mirror symmetry of the H-tree
+   * - insertion delay, pin to any register
+     - 595 ps
+     - about 150 ps of H-tree and 200 ps in the partition
+   * - skew across the hierarchy
+     - 100 ps
+     - spine branch balanced to the partitions
+
+``clk_reg`` has a small separate tree at the north edge, and is not
+balanced with ``clk_core``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the registers of
+that port. The insertion delay is therefore not taken out of the event and
+report budgets, and an event input keeps the whole period less 410 ps and
+the setup uncertainty for the pin-to-register path. The minimum input delay
+of 0 ps is measured from the same mean arrival. Hold repair at the ports
+then covers only the skew among the port registers, not the insertion
+delay. The port registers of each interface are placed beside its pins and
+hang on one branch of the tree to keep that skew small.
+
+Every partition port is registered just inside its pin, so the partition's
+share of a boundary path is the wire from the pin to that register. The
+partition budgets also count from the mean clock arrival, and are set again
+from the flat timing of each full pass.
+
+Floorplan
+---------
+
+Top level
+~~~~~~~~~
+
+The die is a rectangle with the spine at its centre, running south to north.
+The slices on the west (``u_slice0`` south, ``u_slice2`` north) are placed
+MY, and those on the east (``u_slice1`` south, ``u_slice3`` north) R0. The
+master has its pins on its west edge, so every copy faces the spine. Its
+event pins are at the south end of that edge and its report pins at the
+north end, which suits both rows because the rows are not mirrored north to
+south.
+
+The die is derived from the slice outline below. Two slices of 104 um and a
+spine about 50 um wide give about 260 um across, and two slices of 192 um
+with the 12 um channel between them give about 400 um from south to north.
+Plain channels between partitions are 12 um wide at most.
+
+The clock, ``rst_core_n`` and the four event links have their pins on the
+south edge, and the report output, the register port, ``rst_reg_n`` and the
+scan ports on the north edge. Pins are centred on the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Power
+   * - partition
+     - M1 to M5, pins on M4
+     - rails on M1 and M2, straps on M5, which are its power pins
+   * - top
+     - M1 to M7, clock tree on M6 and M7
+     - mesh on M8 and M9
+
+The chip reserves every third M7 track over the whole outline for the
+traffic manager's through-buses. These tracks are held by routing
+obstructions at the top, and the power vias from M8 down to the partitions'
+M5 straps land only on free M7 tracks.
+
+Spine
+~~~~~
+
+The input units and the crossbar are placed at the south end beside the
+event pins. The transport stages stand on the route of each slice. The
+landing buffers, the merge, the four report queue macros, the pacer and the
+register block are placed at the north end.
+
+At its busiest section, where the events of the north slices and the
+reports of the south slices pass mid-height, the spine carries about 850
+wires. A 50 um spine has about 1,040 M5 tracks and 520 free M7 tracks, and
+about 1,250 of these remain once the power vias and the clock trunk are
+taken out. This estimate is judged at the global route of the top.
+
+Slice
+~~~~~
+
+The slice outline is estimated from the cell count and the macros. About
+19,000 cells at about 0.15 um2 each give 2,850 um2, and the twelve macros
+7,865 um2. At 54% utilization, counted as cell and macro area over core
+area, the core is about 19,800 um2, for example 104 x 192 um. These figures
+are estimates, and the first synthesis replaces them before the outline is
+fixed at RTL freeze.
+
+The macros block M1 to M4, so only M5 crosses them, and every macro pin edge
+must face a channel that reaches the west logic without crossing a macro.
+The macro pins lie on one long edge. From west to east the slice contains:
+
+#. the interface region, which takes the rest of the width, with the event
+   queue, issue, the report buffer and the control shared by the ways,
+#. a column of the two key macros of ways 0 and 1, pins facing east, with a
+   gap at mid-height,
+#. channel A, with the update lanes of ways 0 and 1,
+#. a column of the state macros of ways 0 and 1, pins facing west,
+#. a column of the state macros of ways 2 and 3, pins facing east, back to
+   back with the previous column,
+#. channel B, with the update lanes of ways 2 and 3,
+#. a column of the key macros of ways 2 and 3, pins facing west, flush with
+   the east edge.
+
+The two state columns are split at mid-height in line with the gap, so
+channel B reaches the interface region through the same gap.
+
+About 430 wires pass the gap between the interface region and the ways. The
+key, set, length and control go east, and hit, valid, ages and the victim's
+words come west. They use the horizontal layers M2, with six free tracks in
+each 270 nm row, and M4, with a 48 nm pitch. A 12 um gap offers about 520
+tracks, of which the wires would take over 80%, beside the repeaters that
+their length needs. The gap is therefore at least 24 um, which brings the
+share to about 42%. Two key macros of 84 um and the gap set the slice height
+of 192 um.
+
+Channels A and B are at least 14 um wide, because rows narrower than that
+beside a macro get no tap cells.
+
+Power
+-----
+
+Static IR drop at the slow corner is limited to 3% per rail, shared out as
+1.5% in the partition and 1.5% at the top, since their drops add. At
+0.63 V each share is about 9.5 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (estimate)
+     - Slice
+     - Top
+     - Block
+   * - macros
+     - 56 mW (4 x 6 and 8 x 4)
+     - 12 mW (4 x 3)
+     - 236 mW
+   * - logic
+     - 30 mW
+     - 30 mW
+     - 150 mW
+   * - total
+     - 86 mW
+     - 42 mW
+     - 386 mW
+
+The block draws about 0.39 W over 0.104 mm2, 3.7 W/mm2 on average and
+4.3 W/mm2 over the slices. At 0.63 V the slices draw about 6.8 uA per um2.
+
+The top's mesh is sized from that density. A strap of one net between two
+bump points a distance *p* apart, with the straps of that net covering a
+fraction *f* of the layer, drops about J R *p*\ :sup:`2` / (8 *f*) at its
+middle, where J is the current density and R the sheet resistance. The kit
+gives no resistance for M8 and M9. They are taken at 0.4 ohm per square,
+the figure that the kit's RC settings give M6 and M7. With two thirds of
+the top's share (6.3 mV) for the mesh and the rest for the via stacks, and
+*f* = 0.2, the bump points of each rail must be about 60 um apart or less,
+for example with 1.6 um straps every 8 um for each net on M8 and M9. A bump
+pitch of 150 um would need straps wider than their pitch, and the chip
+needs bump points at about 60 um over this block. The bump points are given
+to the IR analysis as voltage sources. These figures are estimates, and the
+IR analysis of the first full pass replaces them.
+
+The partition meets its 1.5% with its M1 and M2 rails and M5 straps, fed
+from the top through stacked vias.
+
+Scan and test
+-------------
+
+The block uses full mux-D scan in the shift mode (``shift``), where both
+clocks run at 10 ns with ``scan_en`` high. Every clock gate takes
+``scan_en`` as its test enable. Each partition has 8 chains and the top 4,
+balanced in length. The scan ports are at the north edge of the top, and the
+budgets of the scan ports are 40% of the 10 ns period in and out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top chain
+     - Owner
+     - Partition chain
+   * - 0 to 3
+     - top
+     -
+   * - 4 + 8\ *k* to 11 + 8\ *k*
+     - ``u_slice``\ *k*
+     - 0 to 7
+
+The ``clk_reg`` flops are joined to a ``clk_core`` chain of the top through
+a lockup latch, because the two trees are not balanced with each other. The
+partition declares its scan ports in the RTL with the outputs tied low, and
+the chains are stitched after placement.
+
+Verification
+------------
+
+The reference model in Python and the protocol models come first. The
+protocol models, in Murphi, cover the slice pipeline cycle by cycle with all
+its tables and only the stalls and bypasses stated here, and the two credit
+links as messages, where a message that a state does not expect is an error.
+They check the ownership of queue entries and credits, data, order and
+deadlock at the smallest size at which requests collide, and run outside CI
+by ``make model``. Each counterexample becomes a testbench run.
+
+The self-checking top-level testbench is written from this specification
+and the Interface chapter by an engineer other than the RTL's author. It
+checks every output against the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checked
+   * - ``test=lone_input``
+     - one input saturated, no contention
+     - one event taken per cycle, latency to the partition input register
+   * - ``test=workload``
+     - four saturated inputs, uniform keys, 10% misses
+     - prints ``FIGURE events_per_cycle``, and gives the activity for power
+   * - ``test=same_set``
+     - back-to-back drops of new and resident flows in one set, evictions
+       behind fills
+     - exact counts, report keys, one-cycle update
+   * - ``test=misses``
+     - runs of capacity misses
+     - two issue cycles per miss
+   * - ``test=count_full``
+     - one flow driven past the byte count with long packets
+     - count-full reports and their sums
+   * - ``test=aging``
+     - ``tick_shift`` = 6, a flow idle for more than 4,096 ticks
+     - victim choice and the aging report
+   * - ``test=regs``
+     - every register, with the port signals moved within their budget
+     - every access done once, values
+   * - ``test=reset_core``
+     - ``rst_core_n`` at its minimum length in mid-traffic, then a transfer
+       in the first cycle after
+     - counters zero, equal time stamps, the cycle in which ``evN_ready``
+       rises
+   * - ``test=reset_reg``
+     - ``rst_reg_n`` at its minimum length in each cycle of a read and of a
+       write, then an access in the first cycle after
+     - each access done once, no acknowledge while in reset
+   * - ``test=reset_both``
+     - both resets at their minimum lengths, together and in either order,
+       from a random start state
+     - as above
+
+Sign-off runs per level, for ``dta_slice`` and for ``dta``, and covers the
+testbench on RTL and netlists, coverage and mutants, equivalence,
+clock-domain crossings, timing at the slow and fast corners with extracted
+parasitics, layout, the power grid, static IR drop, DRC and LVS. The
+project's own scripts cover the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checked by
+   * - throughput
+     - ``test=workload`` and its goal at sign-off
+   * - latency to the partition input register
+     - ``test=lone_input`` and a latency script
+   * - same-set update
+     - ``test=same_set``
+   * - setup and hold, flat across both levels
+     - sign-off at each level, and a flat timing script
+   * - tap spread, insertion delay, skew across the hierarchy
+     - a clock script on the flat design
+   * - hold buffers under 8% of cell area
+     - a cell area script
+   * - SLVT cells at most 35%
+     - a cell count script
+   * - static IR drop, shared between the levels
+     - sign-off at each level
+   * - utilization, keep-outs, pin sides, channels, macro orientation,
+       routing layers, scan chains
+     - the floorplan check
+   * - scan shift through every chain
+     - a scan shift simulation
+   * - no control output unknown after reset
+     - a short four-state simulation
