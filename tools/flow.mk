@@ -1,0 +1,115 @@
+THREADS ?= 8
+CPUS ?= 0-7
+RUN := taskset -c $(CPUS)
+export THREADS FLOW_HOME
+
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# a stage reruns only when the hash of its inputs changes: the .inputs file is
+# rewritten only then, and the stage's outputs depend on it alone.
+stamp = mkdir -p $(@D)/logs; { sha256sum $(filter-out FORCE,$^); cat build/tools.version; } > $@.new; \
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+build/tools.version: FORCE
+	@mkdir -p $(@D)
+	@{ gatesyn --version; laypnr --version; eqcheck --version; } 2>&1 | grep -v generated-by > $@.new; \
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# wall time and peak memory of each stage run
+TIME = /usr/bin/time -a -o build/stage_times.txt -f "$@ %e s %M kB"
+
+# laypnr stage: design, script, log name
+define layout
+	RESULTS_DIR=$(dir $@) DESIGN=$(1) $(TIME) $(RUN) laypnr -exit $(2) > $(dir $@)logs/$(3).log 2>&1 \
+		|| { tail -20 $(dir $@)logs/$(3).log; exit 1; }
+endef
+
+SLICE := build/dta_slice
+SLICE_RTL = $(wildcard rtl/*_pkg.sv) rtl/dta_slice.sv $(wildcard rtl/slice_*.sv) rtl/sram_sp_256x128.sv \
+	rtl/sram_1r1w_128x64.sv rtl/clock_gate.sv $(wildcard rtl/sync_2ff.sv)
+SLICE_SDC := constraints/dta_slice.func.sdc constraints/dta_slice.common.sdc
+SLICE_SETUP := flow/common/cells.tcl flow/dta_slice/setup.tcl
+SLICE_MACROS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
+
+$(SLICE)/synth.inputs: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl build/tools.version FORCE
+	@$(stamp)
+$(SLICE)/synth.v: $(SLICE)/synth.inputs
+	MACRO_LIBS="$(SLICE_MACROS)" $(TIME) $(RUN) gatesyn tools/synth.tcl dta_slice $(@D) $(word 1,$(SLICE_SDC)) \
+		$(SLICE_RTL) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
+	@grep -h 'FLOW-040\|^cells\|^area' $(@D)/logs/synth.log
+
+$(SLICE)/floorplan.inputs: $(SLICE)/synth.v flow/dta_slice/floorplan.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+	@$(stamp)
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs
+	$(call layout,dta_slice,flow/dta_slice/floorplan.tcl,floorplan)
+
+$(SLICE)/scan.inputs: $(SLICE)/floorplan.odb flow/common/scan_swap.tcl $(SLICE_SETUP) FORCE
+	@$(stamp)
+$(SLICE)/scan.odb: $(SLICE)/scan.inputs
+	$(call layout,dta_slice,flow/common/scan_swap.tcl,scan)
+
+$(SLICE)/pdn.inputs: $(SLICE)/scan.odb flow/dta_slice/pdn.tcl $(SLICE_SETUP) FORCE
+	@$(stamp)
+$(SLICE)/pdn.odb: $(SLICE)/pdn.inputs
+	$(call layout,dta_slice,flow/dta_slice/pdn.tcl,pdn)
+
+$(SLICE)/place.inputs: $(SLICE)/pdn.odb flow/dta_slice/place.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+	@$(stamp)
+$(SLICE)/place.odb: $(SLICE)/place.inputs
+	$(call layout,dta_slice,flow/dta_slice/place.tcl,place)
+
+$(SLICE)/views.inputs: $(SLICE)/place.odb flow/dta_slice/views.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+	@$(stamp)
+$(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib &: $(SLICE)/views.inputs
+	$(call layout,dta_slice,flow/dta_slice/views.tcl,views)
+
+$(SLICE)/views_%.inputs: $(SLICE)/place.odb flow/dta_slice/views.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+	@$(stamp)
+$(SLICE)/dta_slice_fast.lib: $(SLICE)/views_fast.inputs
+	CORNER=FF $(call layout,dta_slice,flow/dta_slice/views.tcl,views_fast)
+$(SLICE)/dta_slice_typical.lib: $(SLICE)/views_typical.inputs
+	CORNER=TT $(call layout,dta_slice,flow/dta_slice/views.tcl,views_typical)
+
+TOP := build/dta
+TOP_RTL = $(wildcard rtl/*_pkg.sv) $(filter-out rtl/dta_slice.sv $(wildcard rtl/slice_*.sv),$(wildcard rtl/*.sv))
+TOP_SDC := constraints/dta.func.sdc constraints/dta.common.sdc
+TOP_SETUP := flow/common/cells.tcl flow/dta/setup.tcl
+TOP_MACROS := $(NLDM)/fakeregfile_64x64.lib $(SLICE)/dta_slice.lib
+
+$(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib tools/synth.tcl build/tools.version FORCE
+	@$(stamp)
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	MACRO_LIBS="$(TOP_MACROS)" $(TIME) $(RUN) gatesyn tools/synth.tcl dta $(@D) $(word 1,$(TOP_SDC)) \
+		$(TOP_RTL) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
+	@grep -h 'FLOW-040\|^cells\|^area' $(@D)/logs/synth.log
+
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib flow/dta/floorplan.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
+	$(call layout,dta,flow/dta/floorplan.tcl,floorplan)
+
+$(TOP)/scan.inputs: $(TOP)/floorplan.odb flow/common/scan_swap.tcl $(TOP_SETUP) FORCE
+	@$(stamp)
+$(TOP)/scan.odb: $(TOP)/scan.inputs
+	$(call layout,dta,flow/common/scan_swap.tcl,scan)
+
+$(TOP)/pdn.inputs: $(TOP)/scan.odb flow/dta/pdn.tcl $(TOP_SETUP) FORCE
+	@$(stamp)
+$(TOP)/pdn.odb: $(TOP)/pdn.inputs
+	$(call layout,dta,flow/dta/pdn.tcl,pdn)
+
+$(TOP)/place.inputs: $(TOP)/pdn.odb flow/dta/place.tcl flow/common/guide.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/place.odb: $(TOP)/place.inputs
+	$(call layout,dta,flow/dta/place.tcl,place)
+
+# placement checks for ci: unconstrained endpoints, unmatched constraints,
+# illegal macros and unconnected supplies all fail
+$(SLICE)/place.checked: $(SLICE)/place.odb tools/check_place.py
+	python3 tools/check_place.py $(SLICE)/place.def $(SLICE)/logs/place.log $(SLICE)/logs/floorplan.log $(SLICE)/logs/pdn.log
+	@touch $@
+
+include tools/eqcheck.mk
+
+FORCE:
+.PHONY: FORCE
