@@ -1,0 +1,23 @@
+include tools/flow.mk
+-include model/model.mk
+-include tb/bench.mk
+
+.PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-scan: $(SLICE)/scan.odb
+slice-pdn: $(SLICE)/pdn.odb
+slice-place: $(SLICE)/place.odb
+slice-views: $(SLICE)/dta_slice.lef $(SLICE)/dta_slice_fast.lib $(SLICE)/dta_slice_typical.lib
+
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-scan: $(TOP)/scan.odb
+top-pdn: $(TOP)/pdn.odb
+top-place: $(TOP)/place.odb
+
+.PHONY: ci-flow equivalence equivalence-slice equivalence-top
+ci-flow: $(SLICE)/place.checked
+equivalence: equivalence-slice
+

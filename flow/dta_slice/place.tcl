@@ -1,0 +1,46 @@
+read_db $::env(RESULTS_DIR)/pdn.odb
+source flow/dta_slice/setup.tcl
+read_sdc constraints/dta_slice.func.sdc
+
+global_placement -timing_driven -density 0.6
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair
+# pins are not swapped, so the logic stays as synthesized and easy to prove
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+# supplies of the cells that repair added
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+puts "unconnected supply pins: $unconnected"
+
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_setup -verbose
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/place.v
