@@ -21,3 +21,10 @@ top-place: $(TOP)/place.odb
 ci-flow: $(SLICE)/place.checked
 equivalence: equivalence-slice
 
+
+# floorplan and scan targets of the placed levels, and the check's own faults
+.PHONY: floorplan-check
+floorplan-check: $(SLICE)/place.odb $(TOP)/place.odb
+	python3 scripts/check_floorplan.py slice $(SLICE)/place.def
+	python3 scripts/check_floorplan.py top $(TOP)/place.def $(SLICE)/dta_slice.lef
+	python3 -m pytest -q tests/test_check_floorplan.py
