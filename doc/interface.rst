@@ -210,8 +210,8 @@ slices stop evictions, and then the event inputs stop.
 Table behaviour
 ---------------
 
-Each slice holds 4 ways of 256 sets. An entry is valid when its packet count
-is not zero.
+Each slice holds 5 ways of 256 sets, or 1,280 flows. An entry is valid when
+its packet count is not zero.
 
 .. list-table:: What an event does in its slice
    :header-rows: 1
@@ -264,10 +264,10 @@ Flush
 -----
 
 A flush, started by a register write, evicts every valid entry with cause
-flush. Each slice visits every set once for each way (four times), in a
+flush. Each slice visits every set once for each way (five times), in a
 row, and each visit evicts the lowest valid way. Flush visits take every issue cycle ahead of
 events and aging visits, so events wait in the input buffers while a flush
-runs. A flush takes at least 1,024 cycles per slice. ``STATUS.flush_busy``
+runs. A flush takes at least 1,280 cycles per slice. ``STATUS.flush_busy``
 is high from the write until every slice has issued its last flush visit.
 Reports of the flush may still be in the report queue when it falls. A flush
 requested while one runs is ignored.
