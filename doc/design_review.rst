@@ -80,10 +80,11 @@ second review of the corrected plan.
        430 wires, about 80% of the horizontal tracks, beside their
        repeaters, and the outline is fixed at RTL freeze.
      - high
-     - The gap is sized from the wire count, at least 24 um, and the slice
-       is about 104 x 192 um.
-     - the slice's global route (first full pass) and the project's
-       floorplan check
+     - The gap is sized from the wire count. It is 32 um at five ways,
+       because a 24 um gap left the global route short, and the slice height
+       follows from it (Specification, Floorplan).
+     - the slice's global route and the project's floorplan check, which
+       holds the gap at 24 um or more
    * - R8. Stage R has no cycle to drive the macro addresses
      - Address registers load at the end of I, on the edge at which the
        macros sample, so read data arrives in U, which then needs about
@@ -100,8 +101,9 @@ second review of the corrected plan.
      - medium
      - None. The locked value is a ceiling, because synthesis settings alone
        move a count by half. The planned size is held at the first
-       synthesis, where ``WAYS`` is set to come nearest the estimate.
-     - trial synthesis cell counts in runs/
+       synthesis, where ``WAYS`` was set to 5 to come nearest the estimate.
+     - the trial synthesis of the slice, with 11,377 cells at three ways,
+       13,035 at four and 14,607 at five against about 19,000
    * - R10. Transport stages at fixed heights cross the middle of the spine
        twice
      - With stages at one and two thirds of the die height, the south

@@ -9,7 +9,7 @@ the four packet pipelines of the switch. Each pipeline presents at most one
 drop event per cycle on a separate input link. The spine, which runs south to
 north through the middle of the block, hashes the flow key of each event,
 buffers the event and steers it through a 4x4 crossbar to one of four
-slices. Each slice holds a 4-way, 256-set table with the packet count, byte
+slices. Each slice holds a 5-way, 256-set table with the packet count, byte
 count and last-seen time of every flow it tracks. An entry leaves its table
 by capacity eviction, by aging, by flush, or when one of its counts would
 overflow, and every departure becomes a 256-bit report. The reports return
@@ -23,9 +23,56 @@ placed four times, as ``u_slice0`` to ``u_slice3``. The ports, registers and
 table behaviour seen from outside are given in the chapter Interface, and
 this chapter gives the design behind them.
 
-The number of ways per slice is the parameter ``WAYS``. It is 4 as planned,
-and may be set from 3 to 5 at the first synthesis so that the slice comes
-nearest its estimated size. The figures below are for 4 ways.
+The number of ways per slice is the parameter ``WAYS``. The plan allowed 3
+to 5, to be chosen at trial synthesis so that the slice comes nearest its
+estimated size. ``WAYS`` is 5, so a slice holds 1,280 flows and the block
+5,120, and every figure in this chapter is for five ways.
+
+Size
+~~~~
+
+Trial synthesis with the project's synthesis settings gave the counts
+below. At five ways the slice comes nearest its estimate. The top's own
+logic exceeds its estimate mainly because each landing buffer holds four
+reports, which takes 4,144 flops in all. The input buffers take 2,512
+flops, the report transport 2,064 and the event transport 1,248.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Macros
+     - Estimate (cells)
+   * - slice, 3 ways
+     - 11,377
+     -
+     - 9
+     -
+   * - slice, 4 ways
+     - 13,035
+     -
+     - 12
+     -
+   * - slice, 5 ways
+     - 14,607
+     - 5,097
+     - 15
+     - about 19,000
+   * - top, own logic
+     - about 27,000
+     - 12,146
+     - 4
+     - about 15,000
+   * - block
+     - about 85,500
+     -
+     - 64
+     - about 91,000
+
+At five ways the slice's cells and macros take 12,095 um2, of which the
+macros take 9,831 um2.
 
 Data flow
 ---------
@@ -181,7 +228,7 @@ Stages
      - partition input register, and the event queue with a registered
        head. A pop returns ``ev_credit``.
    * - I
-     - issue. The choice drives the address and enables of all 12 macros
+     - issue. The choice drives the address and enables of all 15 macros
        directly, and their own input registers sample it at the end of I.
    * - R
      - read data arrives. Keys are compared, valid is decoded (packets not
@@ -299,7 +346,8 @@ last-seen time of any valid way older than 2,048 ticks to the current tick
 less 2,048, and, with aging enabled, evicts the oldest way whose age is
 above ``age_limit``. A visit that finds no free report entry only rewrites
 ages. Such a visit needs no report entry and runs even while the report path
-is stalled.
+is stalled. Visits also go on while ``CTRL.enable`` is low, so ages stay
+correct while events are held.
 
 When events leave no idle slot, a visit is forced ahead of them once
 ``2^(tick_shift + 2)`` cycles, four ticks, have passed since the last visit.
@@ -313,15 +361,17 @@ wait up to two cycles behind the key writes of two fills, which adds at most
 
 At ``tick_shift`` = 6 a forced visit takes one issue slot in 256, under 0.4%
 of the slots. Smaller values would cost more, which is why ``tick_shift`` is
-held at 6 or above.
+held at 6 or above. It is also held at 20 or below. Up to 20 the tick keeps
+all 12 bits inside the 32-bit time count, so it steps from 4,095 to 0 when
+the count wraps, and at larger values it would jump there.
 
 Flush
 ~~~~~
 
-A flush runs the scan from set 0, with four visits to each set, each
-evicting the lowest valid way (Interface, Flush). Forced aging visits wait
-while a flush runs, because the flush empties the table. Each slice drives
-``st_flushing`` while its flush runs, and the spine forms
+A flush runs the scan from set 0, with five visits to each set, one for each
+way, and each visit evicts the lowest valid way (Interface, Flush). Forced
+aging visits wait while a flush runs, because the flush empties the table.
+Each slice drives ``st_flushing`` while its flush runs, and the spine forms
 ``STATUS.flush_busy`` from the four.
 
 Initialization sweep
@@ -336,10 +386,12 @@ sweep has ended.
 Special cases
 ~~~~~~~~~~~~~
 
-If the issue paths to the macros miss timing after placement, an address
-register stage is added after I and the forwarding depth grows by one. The
-forwarding table above then gains a row, and the key forwarding covers two
-events behind a fill.
+If the issue paths to the macros missed timing after placement, an address
+register stage would be added after I and the forwarding depth would grow by
+one. The forwarding table above would then gain a row, and the key
+forwarding would cover two events behind a fill. At the first placement
+these paths kept 148 ps of slack or more at the slow corner, so the stage is
+not built.
 
 Memories
 --------
@@ -371,6 +423,8 @@ Memories
      - 4 at the top
      - 8.36 x 28.0
      - 64 bits of each report per macro
+
+The four slices hold 60 of the block's macros (Design, Size).
 
 Every macro sits behind a wrapper. The macros have simulation models written
 for the project from the pins of their Liberty views, because the kit's
@@ -552,7 +606,7 @@ on M7 run north and south to the clock pins of the four partitions, which
 lie at the middle of each partition's spine-facing edge. The buffers stand
 at mirrored positions, so the wire lengths to the four taps are equal by
 construction. On the die given under Floorplan, a path from the pin to a tap
-is about 200 um of trunk, 25 um of bar and 102 um of leg, about 330 um in
+is about 205 um of trunk, 27 um of bar and 105 um of leg, about 340 um in
 all.
 
 The tree uses double width and double spacing on M6. On M7 it keeps off the
@@ -598,9 +652,14 @@ delay. The port registers of each interface are placed beside its pins and
 hang on one branch of the tree to keep that skew small.
 
 Every partition port is registered just inside its pin, so the partition's
-share of a boundary path is the wire from the pin to that register. The
-partition budgets also count from the mean clock arrival, and are set again
-from the flat timing of each full pass.
+share of a boundary path is a pin buffer and the register's setup, or the
+register's clock-to-output and a pin buffer. That is about 150 ps with the
+derates, and 177 ps with the setup uncertainty. The partition budgets give
+the spine side 600 ps of the 909 ps period, in and out alike, for the wire
+between its transport or landing register and the pin, which leaves the
+partition about 130 ps of margin. The minimum budget is 0 ps, the worst case
+for hold on either side. The partition budgets also count from the mean
+clock arrival, and are set again from the flat timing of each full pass.
 
 Floorplan
 ---------
@@ -616,10 +675,17 @@ event pins are at the south end of that edge and its report pins at the
 north end, which suits both rows because the rows are not mirrored north to
 south.
 
-The die is derived from the slice outline below. Two slices of 104 um and a
-spine about 50 um wide give about 260 um across, and two slices of 192 um
-with the 12 um channel between them give about 400 um from south to north.
-Plain channels between partitions are 12 um wide at most.
+The die is derived from the slice outline below. Two slices of 119.232 um
+and a spine of 53.568 um give 292.032 um across, and two slices of 200.07 um
+with a channel of 10.8 um (40 rows) between them give 410.94 um from south
+to north. The core equals the die. The spine is 992 sites wide, a whole
+number of the reserved M7 track periods described below, so the straps of
+the east slices also sit between reserved tracks. Plain channels between
+partitions are 12 um wide at most.
+
+The rows of the channel between the south and north slices are cut back to
+the spine. Placement drew spine logic into them toward the slices' mid-edge
+pins, and those paths missed timing by 225 ps.
 
 The clock, ``rst_core_n`` and the four event links have their pins on the
 south edge, and the report output, the register port, ``rst_reg_n`` and the
@@ -639,42 +705,51 @@ scan ports on the north edge. Pins are centred on the spine.
      - mesh on M8 and M9
 
 The chip reserves every third M7 track over the whole outline for the
-traffic manager's through-buses. These tracks are held by routing
-obstructions at the top, and the power vias from M8 down to the partitions'
-M5 straps land only on free M7 tracks.
+traffic manager's through-buses, one track in each 0.192 um. The top holds
+these 1,521 tracks with routing obstructions over the full height of the
+die, and the power vias from M8 down to the partitions' M5 straps land only
+on free M7 tracks.
 
 Spine
 ~~~~~
 
 The input units and the crossbar are placed at the south end beside the
-event pins. The transport stages stand on the route of each slice. The
-landing buffers, the merge, the four report queue macros, the pacer and the
-register block are placed at the north end.
+event pins. The transport stages of each slice are guided onto that slice's
+route. The landing buffers, the merge, the four report queue macros, the
+pacer and the register block are placed at the north end.
 
 At its busiest section, where the events of the north slices and the
 reports of the south slices pass mid-height, the spine carries about 850
-wires. A 50 um spine has about 1,040 M5 tracks and 520 free M7 tracks, and
-about 1,250 of these remain once the power vias and the clock trunk are
-taken out. This estimate is judged at the global route of the top.
+wires. The spine has about 1,120 M5 tracks and 560 free M7 tracks, and
+about 1,350 of these remain once the power vias and the clock trunk are
+taken out. A trial global route of the top has no overflow.
 
 Slice
 ~~~~~
 
-The slice outline is estimated from the cell count and the macros. About
-19,000 cells at about 0.15 um2 each give 2,850 um2, and the twelve macros
-7,865 um2. At 54% utilization, counted as cell and macro area over core
-area, the core is about 19,800 um2, for example 104 x 192 um. These figures
-are estimates, and the first synthesis replaces them before the outline is
-fixed at RTL freeze.
+The slice outline was set at the first placement from the trial synthesis
+at five ways. Its cells, tap cells and macros take 12,796 um2 after the scan
+swap, so 54% utilization, counted as cell and macro area over core area,
+needs 23,696 um2. Two key macros of 84 um and the 32 um gap between them
+set the height at 741 rows, or 200.07 um. The width is the smallest
+multiple of 1.728 um that gives the area, 2,208 sites or 119.232 um. That
+length is a whole number both of sites and of the top's reserved M7 track
+periods, so the slice's M5 straps sit between reserved tracks in both
+orientations. The core equals the die, and the outline is fixed at RTL
+freeze.
 
 The macros block M1 to M4, so only M5 crosses them, and every macro pin edge
 must face a channel that reaches the west logic without crossing a macro.
 The macro pins lie on one long edge. From west to east the slice contains:
 
-#. the interface region, which takes the rest of the width, with the event
-   queue, issue, the report buffer and the control shared by the ways,
-#. a column of the two key macros of ways 0 and 1, pins facing east, with a
-   gap at mid-height,
+#. the interface region, which takes the rest of the width (22.352 um),
+   with the event queue, issue, the victim choice, the report buffer, the
+   control shared by the ways and the update lane of way 4,
+#. a column for way 4, with its key macro at the south and its two state
+   macros at the north, all with pins facing west, so that its lane sits in
+   the interface region,
+#. a column of the key macros of ways 0 and 1, pins facing east, with a gap
+   at mid-height,
 #. channel A, with the update lanes of ways 0 and 1,
 #. a column of the state macros of ways 0 and 1, pins facing west,
 #. a column of the state macros of ways 2 and 3, pins facing east, back to
@@ -683,20 +758,32 @@ The macro pins lie on one long edge. From west to east the slice contains:
 #. a column of the key macros of ways 2 and 3, pins facing west, flush with
    the east edge.
 
-The two state columns are split at mid-height in line with the gap, so
-channel B reaches the interface region through the same gap.
+In the columns that hold two ways, the even way is at the south. The two
+state columns are split at mid-height in line with the gap, so channel B
+reaches the interface region through the same gap. The column of way 4
+leaves a taller opening in line with the gap, between its key macro and its
+state macros.
 
-About 430 wires pass the gap between the interface region and the ways. The
-key, set, length and control go east, and hit, valid, ages and the victim's
-words come west. They use the horizontal layers M2, with six free tracks in
-each 270 nm row, and M4, with a 48 nm pitch. A 12 um gap offers about 520
-tracks, of which the wires would take over 80%, beside the repeaters that
-their length needs. The gap is therefore at least 24 um, which brings the
-share to about 42%. Two key macros of 84 um and the gap set the slice height
-of 192 um.
+Up to about 1,150 wires pass the gap between the interface region and
+ways 0 to 3. Each of these ways sends its hit, valid bit, age, count-full
+flag, key word and state word west, 207 wires, because the report word is
+chosen in the interface region. The event's key and set, the tick, the
+length, the key word of a fill and the shared control, about 300 wires,
+and four decision bits for each way go east. They use the horizontal layers
+M2, with six free tracks in each 270 nm row, and M4, with a 48 nm pitch,
+which give about 43 tracks for each micron of gap. The gap was first planned
+at 24 um, about 1,030 tracks, and at five ways the global route of that
+outline came out 547 tracks short at the gap's east mouth. The gap is
+therefore 32 um, about 1,380 tracks, and a trial global route of it has no
+overflow.
 
-Channels A and B are at least 14 um wide, because rows narrower than that
-beside a macro get no tap cells.
+Channels A and B are 15 um wide. They must be at least 14 um, because rows
+narrower than that beside a macro get no tap cells. Tap cells stand every
+25 um, and every macro has a keep-out of 1 um.
+
+All pins are on M4 on the west edge. The event link is in the south part of
+the edge, the report link in the north part, the clock at the middle, and
+the reset, configuration, statistics and scan pins around the clock.
 
 Power
 -----
@@ -713,20 +800,20 @@ Static IR drop at the slow corner is limited to 3% per rail, shared out as
      - Top
      - Block
    * - macros
-     - 56 mW (4 x 6 and 8 x 4)
+     - 70 mW (5 x 6 and 10 x 4)
      - 12 mW (4 x 3)
-     - 236 mW
+     - 292 mW
    * - logic
      - 30 mW
      - 30 mW
      - 150 mW
    * - total
-     - 86 mW
+     - 100 mW
      - 42 mW
-     - 386 mW
+     - 442 mW
 
-The block draws about 0.39 W over 0.104 mm2, 3.7 W/mm2 on average and
-4.3 W/mm2 over the slices. At 0.63 V the slices draw about 6.8 uA per um2.
+The block draws about 0.44 W over 0.120 mm2, 3.7 W/mm2 on average and
+4.2 W/mm2 over the slices. At 0.63 V the slices draw about 6.7 uA per um2.
 
 The top's mesh is sized from that density. A strap of one net between two
 bump points a distance *p* apart, with the straps of that net covering a
@@ -742,8 +829,15 @@ needs bump points at about 60 um over this block. The bump points are given
 to the IR analysis as voltage sources. These figures are estimates, and the
 IR analysis of the first full pass replaces them.
 
-The partition meets its 1.5% with its M1 and M2 rails and M5 straps, fed
-from the top through stacked vias.
+The mesh is first set with one 1.6 um strap of each net every 21.12 um on
+M8 and M9, a whole number of reserved M7 track periods. That gives *f*
+of about 0.08, for which the same estimate needs bump points about 38 um
+apart. The mesh is not yet sized from the IR analysis.
+
+The partition meets its 1.5% with its M1 and M2 rails and its M5 straps,
+one 0.12 um strap of each net every 2.112 um, placed between the reserved
+M7 tracks. The top's mesh feeds them through stacked vias on free M7
+tracks.
 
 Scan and test
 -------------
