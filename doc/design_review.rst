@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported the faults they could show with
 a failing case. Findings R1 to R10 come from that review and S1 to S5 from a
-second review of the corrected plan.
+second review of the corrected plan. Findings V1 to V5 come from a review of
+the change to five ways, the fifth-way column, the 32 um gap and the 4-entry
+landing buffers, by a reviewer who had only the requirements, the
+specification and the interface.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +161,49 @@ second review of the corrected plan.
      - medium
      - Landing buffers of four entries, and four credits.
      - ``test=misses``
+   * - V1. The 32 um gap is not shown to carry the wires
+     - By the specification's own track count, 24 um was about 550 tracks
+       short at the east mouth, which puts the demand near 1,580 tracks, and
+       32 um offers about 1,380. The via pads of the power grid take a
+       further share of M4.
+     - medium
+     - None yet. The trial global route of the placed slice, with the power
+       grid in place, found no overflow at 32 um. The gap is settled by the
+       first full pass's global route, before the outline is frozen.
+     - the slice's global route in the first full pass, and the floorplan
+       check (gap at least 24 um)
+   * - V2. H-tree wires break the width and spacing rules
+     - Double-width M6 and M7 wires (0.064 um) are not a legal width, wires
+       wider than the minimum need 0.072 um of spacing, and no wide wire
+       fits between two reserved M7 tracks.
+     - medium
+     - The bar uses 0.160 um wires at 0.072 um spacing on M6, and the trunk
+       and legs two minimum-width M7 wires on the free tracks, joined at
+       every via (Specification, Clocking).
+     - the top's routing and DRC checks after the H-tree, first full pass
+   * - V3. North slice pins off the top's M4 tracks
+     - With 741 slice rows and a 40-row channel the north slices start at
+       210.87 um, 6 nm off the 48 nm M4 grid, so all 918 of their M4 pins
+       are off track, and they start on an odd row.
+     - medium
+     - The channel is 43 rows (11.61 um), so the north slices start 784
+       rows up, a multiple of 8 rows.
+     - the floorplan check (north slices on a multiple of 8 rows), and the
+       top's routing check in the first full pass
+   * - V4. IR share exceeded over the state macros
+     - A state macro draws 22.6 uA/um2, 3.4 times the slice average. Fed
+       only by 0.12 um M5 straps between M8 crossings 21.12 um apart, the
+       drop at mid-span is about 10 mV, above the partition's 9.45 mV.
+     - medium
+     - Not built yet. The straps over the state macros are widened, or the
+       M8 pitch halved, from the first IR analysis of the slice.
+     - the slice's IR drop in the first full pass
+   * - V5. No supply path to the report queue macros
+     - The plan gave the top only rails and the M8 and M9 mesh, which cannot
+       reach both supply pins of a 64x64 macro.
+     - low
+     - None needed for the built grid. The spine carries M5 straps at
+       2.112 um pitch, and the macros' M4 supply pins join them through a
+       macro grid (Specification, Power).
+     - the placement check of unconnected supplies, and the grid and macros
+       checks of sign-off

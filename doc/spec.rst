@@ -609,10 +609,11 @@ construction. On the die given under Floorplan, a path from the pin to a tap
 is about 205 um of trunk, 27 um of bar and 105 um of leg, about 340 um in
 all.
 
-The tree uses double width and double spacing on M6. On M7 it keeps off the
-reserved tracks, and a double-width wire fills the two free tracks between
-two reserved ones. This leaves 48 nm to the reserved tracks, one and a half
-times the minimum spacing.
+The kit allows only some widths on M6 and M7 (0.032, 0.160, 0.288, 0.416 and
+0.544 um), and any wire wider than the minimum needs 0.072 um of spacing. The
+bar on M6 therefore uses 0.160 um wires at 0.072 um spacing. On M7 no wide
+wire fits between two reserved tracks (0.160 um apart), so the trunk and legs
+use two minimum-width wires on the two free tracks, joined at every via.
 
 The spine's own registers hang on a branch of the trunk that the tree
 builder makes, balanced to the partitions' internal clock latency as read
@@ -677,8 +678,10 @@ south.
 
 The die is derived from the slice outline below. Two slices of 119.232 um
 and a spine of 53.568 um give 292.032 um across, and two slices of 200.07 um
-with a channel of 10.8 um (40 rows) between them give 410.94 um from south
-to north. The core equals the die. The spine is 992 sites wide, a whole
+with a channel of 11.61 um (43 rows) between them give 411.75 um from south
+to north. The north slices start 784 rows up, a multiple of 8 rows (2.16 um,
+45 M4 pitches), so their M4 pins stay on the top's M4 tracks and their rows
+keep the top's row flip. The core equals the die. The spine is 992 sites wide, a whole
 number of the reserved M7 track periods described below, so the straps of
 the east slices also sit between reserved tracks. Plain channels between
 partitions are 12 um wide at most.
@@ -837,7 +840,12 @@ apart. The mesh is not yet sized from the IR analysis.
 The partition meets its 1.5% with its M1 and M2 rails and its M5 straps,
 one 0.12 um strap of each net every 2.112 um, placed between the reserved
 M7 tracks. The top's mesh feeds them through stacked vias on free M7
-tracks.
+tracks. A state macro draws 22.6 uA/um2, 3.4 times the slice average, so the
+straps over the state macros are the first place to widen if the first IR
+analysis shows the partition's share exceeded there.
+
+The spine carries the same M5 straps as the partitions, and the supply pins
+of the four report queue macros (M4) join them through a macro grid.
 
 Scan and test
 -------------

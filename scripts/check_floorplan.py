@@ -20,6 +20,7 @@ SLICE = {
 }
 TOP = {
     "row_gap_um": 12.0,
+    "row_um": 0.27,
     "channel_um": 5.0,
     "chains": 36,
     "top_layer": "M7",
@@ -226,6 +227,10 @@ def check_top(design, sizes, pin_sides, failures, notes):
             centre = (rects[west][2] + rects[east][0]) / 2
             if abs(centre - (die[0] + die[2]) / 2) > 1.0:
                 failures.append(f"the spine between {west} and {east} is not at the die's centre")
+        for north in ("u_slice2", "u_slice3"):
+            rows = (rects[north][1] - die[1]) / limits["row_um"]
+            if abs(rows - round(rows)) > 0.001 or round(rows) % 8:
+                failures.append(f"{north} starts {rows:.3f} rows up, not on a multiple of 8 rows")
         for south, north in (("u_slice0", "u_slice2"), ("u_slice1", "u_slice3")):
             gap = rects[north][1] - rects[south][3]
             if gap > limits["row_gap_um"] or gap < 0:

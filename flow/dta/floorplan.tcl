@@ -11,14 +11,17 @@ read_sdc constraints/dta.func.sdc
 
 # outline
 # two slices side by side with the spine between them, and two such rows with a
-# channel of 40 rows (10.8 um). The spine takes 992 sites (53.568 um), a whole
-# number of reserved M7 track periods, so that every slice origin keeps its
-# straps between reserved tracks.
+# channel between them. The spine takes 992 sites (53.568 um), a whole number of
+# reserved M7 track periods, so that every slice origin keeps its straps between
+# reserved tracks. The north slices start on a multiple of 8 rows (2.16 um, 45
+# M4 pitches), so their pins stay on the top's M4 tracks and their rows keep
+# the top's row flip. With 741 slice rows that takes a channel of 43 rows
+# (11.61 um).
 set slice [[ord::get_db] findMaster dta_slice]
 set slice_sites [expr {[$slice getWidth] / [ord::microns_to_dbu 0.054]}]
 set slice_rows [expr {[$slice getHeight] / [ord::microns_to_dbu 0.27]}]
 set spine_sites 992
-set channel_rows 40
+set channel_rows [expr {(8 - $slice_rows % 8) % 8 + 40}]
 initialize_floorplan -site asap7sc7p5t -rows [expr {2 * $slice_rows + $channel_rows}] \
   -sites [expr {2 * $slice_sites + $spine_sites}] -core_space 0
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
