@@ -267,7 +267,9 @@ A flush, started by a register write, evicts every valid entry with cause
 flush. Each slice visits every set once for each way (five times), in a
 row, and each visit evicts the lowest valid way. Flush visits take every issue cycle ahead of
 events and aging visits, so events wait in the input buffers while a flush
-runs. A flush takes at least 1,280 cycles per slice. ``STATUS.flush_busy``
+runs. A flush visit that waits for a free report entry gives its issue cycle
+to an aging visit that only rewrites ages, so ages cannot wrap while the
+report path is stalled. A flush takes at least 1,280 cycles per slice. ``STATUS.flush_busy``
 is high from the write until every slice has issued its last flush visit.
 Reports of the flush may still be in the report queue when it falls. A flush
 requested while one runs is ignored.
