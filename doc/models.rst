@@ -3,7 +3,9 @@ Models
 
 Three models stand beside the RTL. The reference model in ``model/`` gives
 the outcome of every event, visit, flush and register access at transaction
-level, and the testbench compares the design against it. Two Murphi models in
+level. The testbench may not call out of SystemVerilog, so its scoreboard
+is written from the same chapter and the model serves as the reference for
+its expected outcomes and for the figures of the specification. Two Murphi models in
 ``formal/`` check the protocols that the slice and the spine share: the credit
 links between them, and the slice pipeline that reads table state in one
 stage and writes it two stages later. ``make model`` generates, compiles and
@@ -15,7 +17,8 @@ Reference model
 
 ``model/dta_model.py`` is plain Python 3.11 with no packages beyond the
 standard library. It follows the chapter Interface: CRC-16 steering, the
-4-way 256-set tables (``WAYS`` is a constructor argument), hits, fills,
+5-way 256-set tables (``WAYS`` is a constructor argument, 5 by default),
+hits, fills,
 capacity evictions, count-full restarts, aging visits with age saturation,
 flush, report formation with ``seq`` per slice, the statistics counters, the
 register map and the token bucket.

@@ -263,7 +263,7 @@ class Pacer:
 
 
 class Dta:
-    def __init__(self, ways=4):
+    def __init__(self, ways=5):
         self.ways = ways
         self.reset()
 

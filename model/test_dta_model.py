@@ -59,24 +59,24 @@ def test_byte_count_full_restarts_entry():
 
 def test_capacity_tie_goes_to_lowest_way():
     dta = Dta()
-    (slice_index, set_index), keys = keys_in_one_set(5)
-    fill_set(dta, keys[:4])
-    dta.event(0, Event(key=keys[4]))
+    (slice_index, set_index), keys = keys_in_one_set(dta.ways + 1)
+    fill_set(dta, keys[:dta.ways])
+    dta.event(0, Event(key=keys[dta.ways]))
 
     [report] = dta.queue
     assert (report.cause, report.way, report.key_word) == (Cause.CAPACITY, 0, keys[0])
     row = dta.slices[slice_index].table[set_index]
-    assert row[0].key == keys[4]
+    assert row[0].key == keys[dta.ways]
 
 
 def test_capacity_takes_oldest_way():
     dta = Dta()
     dta.write(TICK_SHIFT, 6)
-    (slice_index, set_index), keys = keys_in_one_set(5)
-    fill_set(dta, keys[:4])
+    (slice_index, set_index), keys = keys_in_one_set(dta.ways + 1)
+    fill_set(dta, keys[:dta.ways])
     dta.advance(64 * 5)
-    fill_set(dta, [keys[0], keys[2], keys[3]])
-    dta.event(0, Event(key=keys[4]))
+    fill_set(dta, [keys[0]] + keys[2:dta.ways])
+    dta.event(0, Event(key=keys[dta.ways]))
 
     [report] = dta.queue
     assert (report.way, report.key_word, report.last_seen) == (1, keys[1], 0)
@@ -84,12 +84,12 @@ def test_capacity_takes_oldest_way():
 
 def test_miss_behind_fill_reports_the_fill():
     dta = Dta()
-    (slice_index, set_index), keys = keys_in_one_set(6)
-    fill_set(dta, keys[:4])
+    (slice_index, set_index), keys = keys_in_one_set(dta.ways + 2)
+    fill_set(dta, keys[:dta.ways])
 
     # a fills way 0 on a tie, and b behind it takes the same way again
-    a = Event(key=keys[4], port=9, queue=2, reason=5, length=100)
-    b = Event(key=keys[5], length=200)
+    a = Event(key=keys[dta.ways], port=9, queue=2, reason=5, length=100)
+    b = Event(key=keys[dta.ways + 1], length=200)
     dta.event(0, a)
     dta.event(1, b)
 
