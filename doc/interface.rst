@@ -26,9 +26,13 @@ Clocks and resets
      - Register port reset, active low, synchronized into both domains.
        Minimum low time 4 ``clk_reg`` cycles.
 
-Both clocks must run while their resets are low. The minimum low times are
-derived in the specification (chapter Resets) from the synchronizer and
-distribution depths.
+Both clocks must run while their resets are low. A reset takes effect within
+5 rising edges of its own clock after its pin falls, through the synchronizer
+and the distribution registers, and is released as many edges after the pin
+rises. The ports behave as the chapter Resets gives from then on. From
+power-up until the first reset has taken effect, every output is undefined.
+The minimum low times are derived in the specification (chapter Resets) from
+the synchronizer and distribution depths.
 
 Scan
 ----

@@ -211,6 +211,6 @@ module slice_issue #(
     read_event_data <= head_data[145:0];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) reserved_count <= RESERVE_BITS'(REPORT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved_count <= RESERVE_BITS'(REPORT_DEPTH));
 
 endmodule

@@ -167,6 +167,6 @@ module slice_lookup #(
     update_length <= read_event_data[145:128];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) read_event |-> $onehot0(way_hit));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_event |-> $onehot0(way_hit));
 
 endmodule

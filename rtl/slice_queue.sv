@@ -135,6 +135,6 @@ module slice_queue #(
   end
 
   // the spine never sends an event without a credit
-  assert property (@(posedge clk) disable iff (!rst_n) !(input_to_store && store_count == COUNT_BITS'(STORE) && !store_to_head));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(input_to_store && store_count == COUNT_BITS'(STORE) && !store_to_head));
 
 endmodule

@@ -138,7 +138,7 @@ module slice_report #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(report_write && entry_count == COUNT_BITS'(DEPTH) && !report_send));
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= COUNT_BITS'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(report_write && entry_count == COUNT_BITS'(DEPTH) && !report_send));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= COUNT_BITS'(DEPTH));
 
 endmodule
