@@ -449,8 +449,10 @@ Resets
      - every core register: input buffers, crossbar, slices, report queue,
        pacer, configuration and statistics. The tables are cleared by the
        initialization sweep after it.
-     - ``evN_ready`` and ``rpt_valid`` are low. ``evN_ready`` rises once the
-       sweep ends. A register access waits until the core is out of reset,
+     - ``evN_ready`` falls within 3 rising edges after ``rst_core_n``
+       falls and rises once the sweep ends. Events transferred before it
+       falls are lost with the rest of the core state. ``rpt_valid`` is low
+       from the edge at which the reset takes effect. A register access waits until the core is out of reset,
        then completes once. An access that the core took before the reset
        is acknowledged once, and a read returns the value taken. Statistics
        then read 0 and configuration its reset values.

@@ -35,6 +35,8 @@ module dta (
   logic                reg_reset_n;
   logic                port_reset_n;
   logic                init_done;
+  logic                ports_open;
+  logic                reset_ahead_n;
   logic [3:0]          in_valid;
   logic [3:0][145:0]   in_data;
   logic [3:0]          in_ready;
@@ -119,12 +121,18 @@ module dta (
   assign ev2_ready = in_ready[2];
   assign ev3_ready = in_ready[3];
 
+  // The ports close as soon as the reset leaves the synchronizer, two cycles
+  // before it reaches the registers, so that no event or report moves in the
+  // cycles that the coming reset would clear.
+  assign reset_ahead_n = core_reset_sync_n & slice_reset_n;
+  assign ports_open = init_done & reset_ahead_n;
+
   for (genvar i = 0; i < 4; i++) begin : g_input
     ev_in u_ev_in (
       .clk        (clk_core),
       .rst_n      (core_reset_n),
       .scan_en    (scan_en),
-      .init_done  (init_done),
+      .init_done  (ports_open),
       .in_valid   (in_valid[i]),
       .in_data    (in_data[i]),
       .in_ready   (in_ready[i]),
@@ -377,6 +385,7 @@ module dta (
   rpt_pace u_rpt_pace (
     .clk        (clk_core),
     .rst_n      (core_reset_n),
+    .open       (reset_ahead_n),
     .scan_en    (scan_en),
     .pace_rate  (pace_rate),
     .pace_depth (pace_depth),

@@ -119,6 +119,15 @@ module ev_in (
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !head_pop && count == 2'd3));
+  // assertions hold from the first reset on, since a random start can break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && !head_pop && count == 2'd3));
 
 endmodule

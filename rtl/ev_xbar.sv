@@ -98,6 +98,15 @@ module ev_xbar (
     end
   end
 
-  no_extra_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits[0] <= 4'd10 && credits[1] <= 4'd10 && credits[2] <= 4'd10 && credits[3] <= 4'd10);
+  // assertions hold from the first reset on, since a random start can break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_extra_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) credits[0] <= 4'd10 && credits[1] <= 4'd10 && credits[2] <= 4'd10 && credits[3] <= 4'd10);
 
 endmodule

@@ -57,6 +57,15 @@ module rpt_landing (
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && !head_pop && count == 3'd4));
+  // assertions hold from the first reset on, since a random start can break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(in_valid && !head_pop && count == 3'd4));
 
 endmodule

@@ -1,6 +1,7 @@
 module rpt_pace (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         open,
   input  logic         scan_en,
   input  logic [8:0]   pace_rate,
   input  logic [7:0]   pace_depth,
@@ -38,7 +39,7 @@ module rpt_pace (
   // never reaches the queue read address. A token is spent only on the move
   // into the output register.
   assign head_take = head_valid && !skid_valid;
-  assign load = (skid_valid || head_valid) && token_ready && (!rpt_valid || rpt_ready);
+  assign load = open && (skid_valid || head_valid) && token_ready && (!rpt_valid || rpt_ready);
 
   // skid register
   clock_gate u_skid_gate (
@@ -77,7 +78,7 @@ module rpt_pace (
     end else begin
       tokens <= load ? tokens_spent : tokens_idle;
       skid_valid <= skid_valid ? !load : head_take && !load;
-      rpt_valid <= load || (rpt_valid && !rpt_ready);
+      rpt_valid <= open && (load || (rpt_valid && !rpt_ready));
       sent <= rpt_valid && rpt_ready;
     end
   end

@@ -55,6 +55,15 @@ module rpt_queue (
 
   assign entries = stored;
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_valid && stored == 7'd64));
+  // assertions hold from the first reset on, since a random start can break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(write_valid && stored == 7'd64));
 
 endmodule

@@ -211,6 +211,15 @@ module slice_issue #(
     read_event_data <= head_data[145:0];
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved_count <= RESERVE_BITS'(REPORT_DEPTH));
+  // assertions hold from the first reset on, since a random start can break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) reserved_count <= RESERVE_BITS'(REPORT_DEPTH));
 
 endmodule

@@ -167,6 +167,15 @@ module slice_lookup #(
     update_length <= read_event_data[145:128];
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_event |-> $onehot0(way_hit));
+  // assertions hold from the first reset on, since a random start can break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) read_event |-> $onehot0(way_hit));
 
 endmodule

@@ -135,6 +135,15 @@ module slice_queue #(
   end
 
   // the spine never sends an event without a credit
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(input_to_store && store_count == COUNT_BITS'(STORE) && !store_to_head));
+  // assertions hold from the first reset on, since a random start can break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(input_to_store && store_count == COUNT_BITS'(STORE) && !store_to_head));
 
 endmodule

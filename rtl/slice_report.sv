@@ -138,7 +138,16 @@ module slice_report #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(report_write && entry_count == COUNT_BITS'(DEPTH) && !report_send));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= COUNT_BITS'(DEPTH));
+  // assertions hold from the first reset on, since a random start can break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(report_write && entry_count == COUNT_BITS'(DEPTH) && !report_send));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) credits <= COUNT_BITS'(DEPTH));
 
 endmodule
