@@ -1,6 +1,7 @@
 include tools/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+include scripts/checks.mk
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views
 slice-synth: $(SLICE)/synth.v
