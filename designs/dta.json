@@ -19,8 +19,7 @@
     "rtl/reg_core.sv",
     "rtl/ev_in.sv",
     "rtl/ev_xbar.sv",
-    "rtl/ev_transport.sv",
-    "rtl/rpt_transport.sv",
+    "rtl/transport.sv",
     "rtl/rpt_landing.sv",
     "rtl/rpt_merge.sv",
     "rtl/rpt_queue.sv",
@@ -79,6 +78,7 @@
   "spec": "doc/spec.rst",
   "model": "model/dta_model.py",
   "macros": [
+    "dta_slice",
     "fakeregfile_64x64",
     "fakeram_256x128",
     "fakeregfile_128x64"

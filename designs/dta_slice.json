@@ -36,8 +36,7 @@
       "rtl/reg_core.sv",
       "rtl/ev_in.sv",
       "rtl/ev_xbar.sv",
-      "rtl/ev_transport.sv",
-      "rtl/rpt_transport.sv",
+      "rtl/transport.sv",
       "rtl/rpt_landing.sv",
       "rtl/rpt_merge.sv",
       "rtl/rpt_queue.sv",

@@ -159,7 +159,7 @@ module dta (
   );
 
   // transport, one instance on the route of each slice
-  ev_transport u_ev_transport0 (
+  transport #(.WIDTH(154)) u_ev_transport0 (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
@@ -169,7 +169,7 @@ module dta (
     .out_data  (slice_ev_data[0])
   );
 
-  ev_transport u_ev_transport1 (
+  transport #(.WIDTH(154)) u_ev_transport1 (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
@@ -179,7 +179,7 @@ module dta (
     .out_data  (slice_ev_data[1])
   );
 
-  ev_transport u_ev_transport2 (
+  transport #(.WIDTH(154)) u_ev_transport2 (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
@@ -189,7 +189,7 @@ module dta (
     .out_data  (slice_ev_data[2])
   );
 
-  ev_transport u_ev_transport3 (
+  transport #(.WIDTH(154)) u_ev_transport3 (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
@@ -304,7 +304,7 @@ module dta (
   assign scan_out[3:0] = 4'd0;
 
   // report transport, one instance on the route of each slice
-  rpt_transport u_rpt_transport0 (
+  transport #(.WIDTH(256)) u_rpt_transport0 (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
@@ -314,7 +314,7 @@ module dta (
     .out_data  (landing_data[0])
   );
 
-  rpt_transport u_rpt_transport1 (
+  transport #(.WIDTH(256)) u_rpt_transport1 (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
@@ -324,7 +324,7 @@ module dta (
     .out_data  (landing_data[1])
   );
 
-  rpt_transport u_rpt_transport2 (
+  transport #(.WIDTH(256)) u_rpt_transport2 (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
@@ -334,7 +334,7 @@ module dta (
     .out_data  (landing_data[2])
   );
 
-  rpt_transport u_rpt_transport3 (
+  transport #(.WIDTH(256)) u_rpt_transport3 (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),

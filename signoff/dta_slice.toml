@@ -14,6 +14,11 @@ model = ["sim/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+# the spine's report queue, for the bench in which the slice stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dta_slice.func.sdc"]

@@ -1,15 +1,17 @@
-module ev_transport (
+module transport #(
+  parameter int WIDTH = 154
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
-  input  logic [153:0] in_data,
+  input  logic [WIDTH-1:0] in_data,
   output logic         out_valid,
-  output logic [153:0] out_data
+  output logic [WIDTH-1:0] out_data
 );
 
   logic         first_valid;
-  logic [153:0] first_data;
+  logic [WIDTH-1:0] first_data;
   logic         first_clk;
   logic         second_clk;
 
