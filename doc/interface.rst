@@ -261,22 +261,26 @@ A visit rewrites ``last_seen`` of every valid way whose age is above 2,048
 to the current tick less 2,048, so ages saturate at 2,048 and never wrap.
 With aging enabled, a visit also evicts the valid way with the greatest age
 above ``age_limit`` (ties to the lowest way), reported with cause aging. At
-most one way is evicted per visit. A visit that finds the report path full
+most one way is evicted per visit, and it is reported with the ``last_seen``
+it held before the visit's rewrite. A visit that finds the report path full
 only rewrites ages.
 
 Flush
 -----
 
 A flush, started by a register write, evicts every valid entry with cause
-flush. Each slice visits every set once for each way (five times), in a
-row, and each visit evicts the lowest valid way. Flush visits take every issue cycle ahead of
-events and aging visits, so events wait in the input buffers while a flush
-runs. A flush visit that waits for a free report entry gives its issue cycle
-to an aging visit that only rewrites ages, so ages cannot wrap while the
-report path is stalled. A flush takes at least 1,280 cycles per slice. ``STATUS.flush_busy``
-is high from the write until every slice has issued its last flush visit.
-Reports of the flush may still be in the report queue when it falls. A flush
-requested while one runs is ignored.
+flush. Each slice visits every set once for each way (five times), in a row,
+and each visit evicts the lowest valid way. Flush visits take every issue
+cycle ahead of events and aging visits, so events wait in the input buffers
+while a flush runs. A flush visit that waits for a free report entry gives
+its issue cycle to an aging visit that only rewrites ages, so ages cannot
+wrap while the report path is stalled. A flush requested during the
+initialization sweep runs after it and finds the table empty. A flush visit
+may also rewrite the ages of the ways it leaves, and which of the two values
+a later report of such a way carries is free. A flush takes at least 1,280
+cycles per slice. ``STATUS.flush_busy`` is high from the write until every
+slice has issued its last flush visit. Reports of the flush may still be in
+the report queue when it falls. A flush requested while one runs is ignored.
 
 Register port
 -------------

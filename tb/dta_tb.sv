@@ -17,6 +17,13 @@ module dta_tb;
   localparam int TRAFFIC_WINDOW = 1;
   localparam int TRAFFIC_SET_MISSES = 2;
   localparam int TRAFFIC_COUNTERS = 3;
+  localparam int TRAFFIC_SLICE_HITS = 4;
+
+  // a slice takes an event within these many core cycles before or after the
+  // bench records its transfer, as long as no report holds up its issue
+  localparam int EVENT_TIME_EARLY = 8;
+  localparam int EVENT_TIME_LATE = 40;
+  localparam int VISIT_TICKS = 1024;
 
   localparam logic [3:0] CAUSES_CAPACITY_FLUSH = 4'b0101;
   localparam logic [3:0] CAUSES_WITH_AGING = 4'b0111;
@@ -178,6 +185,11 @@ module dta_tb;
   bit word_varies [logic [103:0]];
   longint transfer_cycle_of [logic [103:0]];
   longint report_stamp [logic [103:0]];
+  longint tick_low [logic [103:0]];
+  longint tick_high [logic [103:0]];
+  longint previous_low [logic [103:0]];
+  longint previous_high [logic [103:0]];
+  int shift_epoch_of [logic [103:0]];
   report_t report_log [$];
   longint report_cycle_log [$];
 
@@ -185,6 +197,8 @@ module dta_tb;
   int cfg_tick_shift = 10;
   int cfg_age_limit = 1024;
   bit age_check_on = 1'b1;
+  bit last_seen_exact = 1'b0;
+  int shift_epoch = 0;
 
   bit model_on = 1'b0;
   table_model model = new();
@@ -210,6 +224,7 @@ module dta_tb;
   longint traffic_start = 0;
   int traffic_sets [SLICES][$];
   logic [103:0] counter_residents [$];
+  logic [103:0] slice_residents [SLICES][$];
 
   event tick_done;
   event reg_tick;
@@ -337,6 +352,11 @@ module dta_tb;
     word_varies.delete();
     transfer_cycle_of.delete();
     report_stamp.delete();
+    tick_low.delete();
+    tick_high.delete();
+    previous_low.delete();
+    previous_high.delete();
+    shift_epoch_of.delete();
     report_log.delete();
     report_cycle_log.delete();
     cfg_tick_shift = 10;
@@ -354,6 +374,7 @@ module dta_tb;
   // transfers and reports
   function automatic void record_transfer(int input_index, event_t item);
     int slice;
+    longint since_release;
     accepted[input_index]++;
     if (first_transfer[input_index] < 0)
       first_transfer[input_index] = cycle;
@@ -370,8 +391,36 @@ module dta_tb;
     sent_packets[item.key] += 1;
     sent_bytes[item.key] += item.length;
     transfer_cycle_of[item.key] = cycle;
+    if (tick_low.exists(item.key)) begin
+      previous_low[item.key] = tick_low[item.key];
+      previous_high[item.key] = tick_high[item.key];
+    end
+    since_release = cycle - core_release_cycle;
+    tick_low[item.key] = since_release < EVENT_TIME_EARLY ? 0 : (since_release - EVENT_TIME_EARLY) >> cfg_tick_shift;
+    tick_high[item.key] = (since_release + EVENT_TIME_LATE) >> cfg_tick_shift;
+    shift_epoch_of[item.key] = shift_epoch;
     if (model_on)
       model.take(item);
+  endfunction
+
+  // a visit rewrites an age above 2,048 to 2,048, and every set is visited
+  // within VISIT_TICKS, so an entry idle past 2,048 ticks carries the tick of
+  // its last visit less 2,048
+  function automatic bit last_seen_fits(logic [11:0] seen, longint low, longint high, longint now);
+    longint age;
+    age = (now - longint'(seen)) & 4095;
+    for (longint tick = low; tick <= high; tick++) begin
+      if (now - tick <= 2048) begin
+        if (longint'(seen) == (tick & 4095))
+          return 1'b1;
+      end else begin
+        if (longint'(seen) == (tick & 4095) && now - tick - 2049 < VISIT_TICKS)
+          return 1'b1;
+        if (age >= 2048 && age - 2048 <= VISIT_TICKS && age - 2048 <= now - tick - 2049)
+          return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic void record_report(logic [255:0] data);
@@ -380,6 +429,9 @@ module dta_tb;
     logic [103:0] key;
     int slice;
     int age;
+    longint now;
+    longint low;
+    longint high;
     string message;
     item = data;
     key = item.key_word[103:0];
@@ -431,6 +483,15 @@ module dta_tb;
                        key, reported_packets[key], reported_bytes[key], sent_packets[key], sent_bytes[key]));
       if (!word_varies.exists(key) && item.key_word != flow_word[key])
         fail($sformatf("report of key %h has key word %h, expected %h", key, item.key_word, flow_word[key]));
+      if (last_seen_exact && shift_epoch_of[key] == shift_epoch
+          && (item.cause != CAUSE_COUNT_FULL || previous_low.exists(key))) begin
+        now = longint'(item.stamp) >> cfg_tick_shift;
+        low = item.cause == CAUSE_COUNT_FULL ? previous_low[key] : tick_low[key];
+        high = item.cause == CAUSE_COUNT_FULL ? previous_high[key] : tick_high[key];
+        if (!last_seen_fits(item.last_seen, low, high, now))
+          fail($sformatf("report of key %h cause %0d carries last_seen %0d, its last event was at tick %0d to %0d and the report at tick %0d",
+                         key, item.cause, item.last_seen, low & 4095, high & 4095, now & 4095));
+      end
     end
     if (verbose)
       $display("report cycle %0d slice %0d seq %0d set %0d way %0d cause %0d packets %0d bytes %0d last_seen %0d time %0d key %h",
@@ -678,9 +739,13 @@ module dta_tb;
     access_t result;
     if (addr == ADDR_AGE_LIMIT && int'(data[10:0]) < cfg_age_limit)
       cfg_age_limit = int'(data[10:0]);
-    reg_access(1'b1, addr, data, 1'b0, result);
     if (addr == ADDR_TICK_SHIFT)
+      shift_epoch++;
+    reg_access(1'b1, addr, data, 1'b0, result);
+    if (addr == ADDR_TICK_SHIFT) begin
       cfg_tick_shift = data[4:0] < 6 ? 6 : data[4:0] > 20 ? 20 : int'(data[4:0]);
+      shift_epoch++;
+    end
     if (addr == ADDR_AGE_LIMIT)
       cfg_age_limit = int'(data[10:0]);
   endtask
@@ -901,6 +966,10 @@ module dta_tb;
         if (input_index == 0)
           return flow_event(counter_residents[$urandom_range(counter_residents.size() - 1)], random_length());
         return flow_event(fresh_key(1, $urandom_range(7)), random_length());
+      end
+      TRAFFIC_SLICE_HITS: begin
+        pick = $urandom_range(slice_residents[input_index].size() - 1);
+        return flow_event(slice_residents[input_index][pick], $urandom_range(1518, 64));
       end
       default: begin
         if ($urandom_range(99) < traffic_new_percent || traffic_pool.size() == 0)
@@ -1132,6 +1201,7 @@ module dta_tb;
     power_up(1'b0);
     set_tick_shift(20);
     model_on = 1'b1;
+    last_seen_exact = 1'b1;
 
     // full probe sets and resident flows
     for (int s = 0; s < SLICES; s++) begin
@@ -1296,6 +1366,7 @@ module dta_tb;
     power_up(1'b0);
     set_tick_shift(20);
     model_on = 1'b1;
+    last_seen_exact = 1'b1;
     slice = 1;
     set_s = $urandom_range(SETS - 1);
     set_t = (set_s + 1 + $urandom_range(SETS - 3)) % SETS;
@@ -1358,6 +1429,7 @@ module dta_tb;
     set_tick_shift(20);
     cause_allowed = CAUSES_WITH_COUNT_FULL;
     model_on = 1'b1;
+    last_seen_exact = 1'b1;
     first = fresh_key(0, -1);
     second = fresh_key(2, -1);
 
@@ -1390,8 +1462,10 @@ module dta_tb;
     check_statistics(1'b1, 1'b1, 1'b1);
   endtask
 
+  // events go a quarter of a tick past the boundary, so that the tick in
+  // which the slice takes them is known
   task automatic wait_tick(int tick);
-    while (((cycle - core_release_cycle) >> 6) < tick)
+    while (cycle - core_release_cycle < (longint'(tick) << 6) + 16)
       step();
   endtask
 
@@ -1402,42 +1476,123 @@ module dta_tb;
   task automatic run_aging();
     int set_s [SLICES];
     int set_d [SLICES];
+    int set_e [SLICES];
     logic [103:0] f [SLICES][WAYS];
     logic [103:0] d [SLICES];
     logic [103:0] n [SLICES];
+    logic [103:0] idle [SLICES][SETS][WAYS];
     logic [103:0] order [$];
     report_t item;
     int age;
     int worst_delay;
     int found;
+    int scanned;
     int position;
+    int first;
+    int expected;
+    int way;
+    int next_way [SLICES];
     longint previous_stamp;
+    longint accepted_mark;
+    longint cycle_mark;
+    real rate;
 
     cycle_limit = 400000;
     power_up(1'b0);
     set_tick_shift(6);
     cause_allowed = CAUSES_WITH_AGING;
+    last_seen_exact = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
       set_s[s] = $urandom_range(SETS - 1);
       set_d[s] = (set_s[s] + 1 + $urandom_range(SETS - 2)) % SETS;
+      do
+        set_e[s] = $urandom_range(SETS - 1);
+      while (set_e[s] == set_s[s] || set_e[s] == set_d[s]);
       for (int w = 0; w < WAYS; w++)
         f[s][w] = fresh_key(s, set_s[s]);
       d[s] = fresh_key(s, set_d[s]);
       n[s] = fresh_key(s, set_s[s]);
     end
 
-    // every way of one set, and a lone flow in another
+    // every way of one set, a lone flow in another, every way of the rest
     for (int s = 0; s < SLICES; s++) begin
       for (int w = 0; w < WAYS; w++)
         send(s, flow_event(f[s][w], 1000 + w));
       send(s, flow_event(d[s], 999));
     end
+    for (int w = 0; w < WAYS; w++)
+      for (int j = 0; j < SETS; j++)
+        for (int s = 0; s < SLICES; s++)
+          if (j != set_s[s] && j != set_d[s]) begin
+            idle[s][j][w] = fresh_key(s, j);
+            send(s, flow_event(idle[s][j][w], 500 + w));
+          end
     wait_quiet(40);
 
-    // every way but way 2 seen again, way 2 idle past 4,096 ticks
+    // each input saturates its own slice with hits on four flows beside the
+    // lone one, so that only forced visits rewrite the ages from here on
+    wait_tick(2100);
+    for (int s = 0; s < SLICES; s++)
+      repeat (WAYS - 1)
+        slice_residents[s].push_back(fresh_key(s, set_d[s]));
+    traffic_mode = TRAFFIC_SLICE_HITS;
+    traffic_on = 1'b1;
+    step(1000);
+    accepted_mark = total_accepted();
+    cycle_mark = cycle;
     wait_tick(3000);
+    rate = real'(total_accepted() - accepted_mark) / real'(cycle - cycle_mark);
+    $display("FIGURE saturated_events_per_cycle %0.3f", rate);
+    if (rate < 3.9)
+      fail($sformatf("%0.3f events per cycle with every input on its own slice, expected 4", rate));
     for (int s = 0; s < SLICES; s++)
       send(s, flow_event(f[s][0], 64));
+
+    // new flows in every set, and five in one of them, one set every eight
+    // cycles so that the reports do not back up into the event queues
+    wait_tick(3160);
+    first = report_log.size();
+    expected = 0;
+    for (int j = 0; j < SETS; j++) begin
+      for (int s = 0; s < SLICES; s++)
+        if (j != set_s[s] && j != set_d[s])
+          repeat (j == set_e[s] ? WAYS : 1) begin
+            send(s, flow_event(fresh_key(s, j), 64));
+            expected++;
+          end
+      step(8);
+    end
+    for (int c = 0; c < 8000 && report_log.size() - first < expected; c++)
+      step();
+    traffic_on = 1'b0;
+    stop_sources();
+    wait_quiet(40);
+    if (report_log.size() - first != expected)
+      fail($sformatf("%0d reports for the new flows in the idle sets, expected %0d", report_log.size() - first,
+                     expected));
+    for (int s = 0; s < SLICES; s++)
+      next_way[s] = 0;
+    for (int r = first; r < report_log.size(); r++) begin
+      item = report_log[r];
+      if (item.cause != CAUSE_CAPACITY || item.set == set_s[item.slice] || item.set == set_d[item.slice]) begin
+        fail($sformatf("slice %0d set %0d made a report of cause %0d for a new flow", item.slice, item.set,
+                       item.cause));
+        continue;
+      end
+      way = 0;
+      if (item.set == set_e[item.slice]) begin
+        way = next_way[item.slice];
+        next_way[item.slice]++;
+      end
+      // one visit left the ages of the set equal, so the ways go in order
+      if (way < WAYS && (item.way != way || item.key_word[103:0] != idle[item.slice][item.set][way]))
+        fail($sformatf("slice %0d set %0d replaced way %0d, the ways were saturated together, so way %0d is due",
+                       item.slice, item.set, item.way, way));
+    end
+
+    // every way but way 2 of the first set seen again, way 2 idle past 4,096
+    // ticks
+    first = report_log.size();
     wait_tick(3500);
     for (int s = 0; s < SLICES; s++)
       send(s, flow_event(f[s][1], 64));
@@ -1452,9 +1607,10 @@ module dta_tb;
       send(s, flow_event(n[s], 64));
     wait_quiet(40);
 
-    if (report_log.size() != SLICES)
-      fail($sformatf("%0d reports after the miss into the full sets, expected %0d", report_log.size(), SLICES));
-    foreach (report_log[r]) begin
+    if (report_log.size() - first != SLICES)
+      fail($sformatf("%0d reports after the miss into the full sets, expected %0d", report_log.size() - first,
+                     SLICES));
+    for (int r = first; r < report_log.size(); r++) begin
       item = report_log[r];
       age = report_age(item);
       if (item.key_word[103:0] != f[item.slice][2] || item.cause != CAUSE_CAPACITY || item.way != 2)
@@ -1465,17 +1621,22 @@ module dta_tb;
                        item.slice, age));
     end
 
-    // aging of the lone flows and of the oldest way
+    // aging with CTRL.enable low, of the lone flows and the oldest way of the
+    // first set, while the other sets age out
     reg_write_value(ADDR_AGE_LIMIT, 32'd1000);
-    reg_write_value(ADDR_CTRL, 32'd3);
+    reg_write_value(ADDR_CTRL, 32'd2);
     found = 0;
+    scanned = first;
     while (found < 2 * SLICES && ((cycle - core_release_cycle) >> 6) < 5400) begin
       step(64);
-      found = 0;
-      foreach (cause_count[s])
-        found += int'(cause_count[s][CAUSE_AGING]);
+      for (; scanned < report_log.size(); scanned++) begin
+        item = report_log[scanned];
+        if (item.cause == CAUSE_AGING
+            && (item.set == set_s[item.slice] || item.key_word[103:0] == d[item.slice]))
+          found++;
+      end
     end
-    foreach (report_log[r]) begin
+    for (int r = first; r < report_log.size(); r++) begin
       item = report_log[r];
       if (item.cause != CAUSE_AGING)
         continue;
@@ -1483,17 +1644,23 @@ module dta_tb;
       if (item.key_word[103:0] == d[item.slice]) begin
         if (age < 2048 || age > 3072)
           fail($sformatf("slice %0d: lone idle flow aged out with age %0d", item.slice, age));
-      end else if (item.key_word[103:0] != f[item.slice][0])
+      end else if (item.set == set_s[item.slice] && item.key_word[103:0] != f[item.slice][0])
         fail($sformatf("slice %0d aged out key %h first, expected the oldest way", item.slice, item.key_word[103:0]));
     end
+    if (found < 2 * SLICES)
+      fail($sformatf("%0d of %0d lone flows and oldest ways aged out with CTRL.enable low", found, 2 * SLICES));
 
-    // the rest of the set, one way per visit
+    // the rest of the first set, one way per visit
     reg_write_value(ADDR_AGE_LIMIT, 32'd100);
+    reg_write_value(ADDR_CTRL, 32'd3);
     while (found < (WAYS + 1) * SLICES && ((cycle - core_release_cycle) >> 6) < 6600) begin
       step(64);
-      found = 0;
-      foreach (cause_count[s])
-        found += int'(cause_count[s][CAUSE_AGING]);
+      for (; scanned < report_log.size(); scanned++) begin
+        item = report_log[scanned];
+        if (item.cause == CAUSE_AGING
+            && (item.set == set_s[item.slice] || item.key_word[103:0] == d[item.slice]))
+          found++;
+      end
     end
     worst_delay = 0;
     for (int s = 0; s < SLICES; s++) begin
@@ -1754,6 +1921,7 @@ module dta_tb;
     power_up(1'b0);
     set_tick_shift(20);
     model_on = 1'b1;
+    last_seen_exact = 1'b1;
 
     // a new flow for every way of slice 0
     for (int j = 0; j < SETS; j++)
@@ -2167,15 +2335,62 @@ module dta_tb;
       fail($sformatf("a read with a register reset changed AGE_LIMIT to %0d", check.rdata));
   endtask
 
+  // every way of every set holds an entry whose age passes 2,048 at the tick
+  // after the reset, so a visit that read one before the sweep cleared it
+  // would bring it back
+  task automatic flush_after_core_reset();
+    access_t flush_write;
+    real request_time;
+    longint release_cycle;
+    longint done_cycle;
+
+    set_tick_shift(6);
+    step(200);
+    for (int w = 0; w < WAYS; w++)
+      for (int j = 0; j < SETS; j++)
+        for (int s = 0; s < SLICES; s++)
+          send(s, flow_event(fresh_key(s, j), 64));
+    wait_quiet(40);
+    if (reports_total != 0)
+      fail($sformatf("%0d reports while filling empty ways", reports_total));
+
+    // the reset falls before the request reaches the core, which takes the
+    // flush as soon as it leaves reset
+    request_time = time_of_next_reg_edge($realtime + 30.0);
+    fork
+      begin
+        #(request_time - 1.0 - $realtime);
+        reg_access(1'b1, ADDR_FLUSH, 32'd1, 1'b0, flush_write);
+      end
+      begin
+        #(request_time + 6.0 * period_ns - 0.2 - $realtime);
+        core_reset_pulse(4);
+        release_cycle = cycle + 1;
+      end
+    join
+    if (!flush_write.acked)
+      fail("the flush written across a core reset was not acknowledged");
+    $display("FIGURE flush_ack_after_core_reset_cycles %0d", flush_write.ack_cycle - release_cycle);
+    wait_init();
+    wait_flush_done(done_cycle);
+    drain();
+    if (reports_total != 0)
+      fail($sformatf("a flush in the initialization sweep sent %0d reports, the table is empty after a core reset",
+                     reports_total));
+    check_statistics(1'b1, 1'b0, 1'b0);
+  endtask
+
   task automatic run_reset_core();
     access_t result;
     access_t first_access;
+    logic [103:0] keys [SLICES][$];
 
     cycle_limit = 150000;
     cause_allowed = CAUSES_WITH_AGING;
     power_up(1'b1);
     check_reset_values();
     check_statistics(1'b1, 1'b1, 1'b0);
+    flush_after_core_reset();
 
     // mid-traffic and mid-read
     write_non_defaults();
@@ -2200,17 +2415,35 @@ module dta_tb;
     // mid-traffic, then a register access in the first cycle after it
     write_non_defaults();
     step($urandom_range(300, 100));
-    traffic_on = 1'b0;
-    core_reset_pulse(4);
+    fork
+      core_reset_pulse(4);
+      begin
+        step(2);
+        traffic_on = 1'b0;
+        stop_sources();
+      end
+    join
     reg_access(1'b0, ADDR_CTRL, 32'd0, 1'b0, first_access);
     if (first_access.rdata != 32'h1)
       fail($sformatf("CTRL reads %h in the first access after a core reset", first_access.rdata));
     rpt_ready_permille = 1000;
     wait_init();
+
+    // first events after it, against the model
+    model_on = 1'b1;
+    for (int i = 0; i < INPUTS; i++) begin
+      gap_permille[i] = 0;
+      repeat (WAYS + 2)
+        keys[i].push_back(fresh_key(i, 17 * i));
+      repeat (60)
+        send(i, varied_event(keys[i][$urandom_range(WAYS + 1)], random_length()));
+    end
     wait_quiet(64);
     check_reset_values();
-    check_statistics(1'b0, 1'b0, 1'b0);
+    check_statistics(1'b0, 1'b0, 1'b1);
     flush_all();
+    check_model_done();
+    model_on = 1'b0;
     check_conservation();
     check_time_alignment();
 
