@@ -30,6 +30,10 @@ SLICE_RTL = $(wildcard rtl/*_pkg.sv) rtl/dta_slice.sv $(wildcard rtl/slice_*.sv)
 SLICE_SDC := constraints/dta_slice.func.sdc constraints/dta_slice.common.sdc
 SLICE_SETUP := flow/common/cells.tcl flow/dta_slice/setup.tcl
 SLICE_MACROS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
+LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+SLICE_LEFS := $(KIT_LEFS) $(LEF)/fakeram_256x128.lef $(LEF)/fakeregfile_128x64.lef
 
 $(SLICE)/synth.inputs: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl build/tools.version FORCE
 	@$(stamp)
@@ -58,23 +62,50 @@ $(SLICE)/place.inputs: $(SLICE)/pdn.odb flow/dta_slice/place.tcl $(SLICE_SETUP) 
 $(SLICE)/place.odb: $(SLICE)/place.inputs
 	$(call layout,dta_slice,flow/dta_slice/place.tcl,place)
 
-$(SLICE)/views.inputs: $(SLICE)/place.odb flow/dta_slice/views.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+$(SLICE)/stitch.inputs: $(SLICE)/place.odb flow/common/stitch.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
 	@$(stamp)
-$(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib &: $(SLICE)/views.inputs
-	$(call layout,dta_slice,flow/dta_slice/views.tcl,views)
+$(SLICE)/stitch.odb $(SLICE)/scan_chains.tsv &: $(SLICE)/stitch.inputs
+	$(call layout,dta_slice,flow/common/stitch.tcl,stitch)
 
-$(SLICE)/views_%.inputs: $(SLICE)/place.odb flow/dta_slice/views.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+$(SLICE)/clock.inputs: $(SLICE)/stitch.odb flow/dta_slice/clock.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
 	@$(stamp)
-$(SLICE)/dta_slice_fast.lib: $(SLICE)/views_fast.inputs
+$(SLICE)/clock.odb: $(SLICE)/clock.inputs
+	$(call layout,dta_slice,flow/dta_slice/clock.tcl,clock)
+
+$(SLICE)/route.inputs: $(SLICE)/clock.odb flow/dta_slice/route.tcl flow/common/fill.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+	@$(stamp)
+$(SLICE)/route.odb: $(SLICE)/route.inputs
+	$(call layout,dta_slice,flow/dta_slice/route.tcl,route)
+
+$(SLICE)/final.inputs: $(SLICE)/route.odb flow/dta_slice/eco.tcl flow/common/fill.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+	@$(stamp)
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/final.inputs
+	$(call layout,dta_slice,flow/dta_slice/eco.tcl,eco)
+
+# the stream of the final layout is KLayout's, with the kit's cell layouts
+$(SLICE)/final.gds: $(SLICE)/final.def scripts/stream_gds.py
+	$(TIME) $(RUN) klayout -zz -r scripts/stream_gds.py -rd def=$< -rd out=$@ \
+		-rd lefs="$(SLICE_LEFS)" > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+# hand-off views of the routed partition, one corner a session
+$(SLICE)/views_%.inputs: $(SLICE)/final.odb flow/dta_slice/views.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+	@$(stamp)
+$(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_slow.spef $(SLICE)/dta_slice.sdc &: $(SLICE)/views_slow.inputs
+	CORNER=SS $(call layout,dta_slice,flow/dta_slice/views.tcl,views_slow)
+$(SLICE)/dta_slice_fast.lib $(SLICE)/dta_slice_fast.spef &: $(SLICE)/views_fast.inputs
 	CORNER=FF $(call layout,dta_slice,flow/dta_slice/views.tcl,views_fast)
-$(SLICE)/dta_slice_typical.lib: $(SLICE)/views_typical.inputs
+$(SLICE)/dta_slice_typical.lib $(SLICE)/dta_slice_typical.spef &: $(SLICE)/views_typical.inputs
 	CORNER=TT $(call layout,dta_slice,flow/dta_slice/views.tcl,views_typical)
+SLICE_VIEWS := $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_typical.lib $(SLICE)/dta_slice_fast.lib \
+	$(SLICE)/dta_slice_slow.spef $(SLICE)/dta_slice_typical.spef $(SLICE)/dta_slice_fast.spef $(SLICE)/dta_slice.sdc \
+	$(SLICE)/final.v $(SLICE)/final.gds
 
 TOP := build/dta
 TOP_RTL = $(wildcard rtl/*_pkg.sv) $(filter-out rtl/dta_slice.sv $(wildcard rtl/slice_*.sv),$(wildcard rtl/*.sv))
 TOP_SDC := constraints/dta.func.sdc constraints/dta.common.sdc
 TOP_SETUP := flow/common/cells.tcl flow/dta/setup.tcl
 TOP_MACROS := $(NLDM)/fakeregfile_64x64.lib $(SLICE)/dta_slice.lib
+TOP_LEFS := $(KIT_LEFS) $(LEF)/fakeregfile_64x64.lef $(SLICE)/dta_slice.lef
 
 $(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib tools/synth.tcl build/tools.version FORCE
 	@$(stamp)
@@ -102,6 +133,31 @@ $(TOP)/place.inputs: $(TOP)/pdn.odb flow/dta/place.tcl flow/common/guide.tcl $(T
 	@$(stamp)
 $(TOP)/place.odb: $(TOP)/place.inputs
 	$(call layout,dta,flow/dta/place.tcl,place)
+
+$(TOP)/stitch.inputs: $(TOP)/place.odb $(SLICE)/scan_chains.tsv flow/common/stitch.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/stitch.odb $(TOP)/scan_chains.tsv &: $(TOP)/stitch.inputs
+	$(call layout,dta,flow/common/stitch.tcl,stitch)
+
+$(TOP)/clock.inputs: $(TOP)/stitch.odb flow/dta/clock.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/clock.odb: $(TOP)/clock.inputs
+	$(call layout,dta,flow/dta/clock.tcl,clock)
+
+$(TOP)/route.inputs: $(TOP)/clock.odb $(SLICE)/dta_slice_fast.lib flow/dta/route.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/route.odb: $(TOP)/route.inputs
+	$(call layout,dta,flow/dta/route.tcl,route)
+
+$(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.inputs
+	$(call layout,dta,flow/dta/eco.tcl,eco)
+
+# the partition's own stream is merged in as a cell
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds scripts/stream_gds.py
+	$(TIME) $(RUN) klayout -zz -r scripts/stream_gds.py -rd def=$< -rd out=$@ -rd lefs="$(TOP_LEFS)" \
+		-rd blocks=$(SLICE)/final.gds > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
 
 # placement checks for ci: unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies all fail
