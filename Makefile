@@ -3,20 +3,36 @@ include tools/flow.mk
 -include tb/bench.mk
 include scripts/checks.mk
 
-.PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views
+.PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-stitch slice-clock slice-route
+.PHONY: slice-final slice-gds slice-views
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-scan: $(SLICE)/scan.odb
 slice-pdn: $(SLICE)/pdn.odb
 slice-place: $(SLICE)/place.odb
-slice-views: $(SLICE)/dta_slice.lef $(SLICE)/dta_slice_fast.lib $(SLICE)/dta_slice_typical.lib
+slice-stitch: $(SLICE)/stitch.odb
+slice-clock: $(SLICE)/clock.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+slice-views: $(SLICE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-stitch top-clock top-route top-final top-gds
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
+top-stitch: $(TOP)/stitch.odb
+top-clock: $(TOP)/clock.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+
+# every level to its stream, and the partition's hand-off views
+.PHONY: signoff-layout views
+signoff-layout: $(SLICE)/final.gds $(TOP)/final.gds
+views: $(SLICE_VIEWS)
 
 .PHONY: ci-flow equivalence equivalence-slice equivalence-top
 ci-flow: $(SLICE)/place.checked

@@ -780,6 +780,16 @@ outline came out 547 tracks short at the gap's east mouth. The gap is
 therefore 32 um, about 1,380 tracks, and a trial global route of it has no
 overflow.
 
+The first detailed route showed violations at the gap's mouths, for two
+reasons that the floorplan now removes. A key macro has 302 of its 534
+signal pins in its lowest 10 um, so the south macros are turned over north
+to south (the west key column R180, the others MX, each keeping the side
+its pins face), and their pin-dense ends face the gap. The rows inside the
+gap of the west key column are cut, except within 2 um of each end, so that
+the via stacks from the rails to the straps stay out of the crossing wires'
+path. Placement pads every cell by one site and is driven by routability as
+well as timing.
+
 Channels A and B are 15 um wide. They must be at least 14 um, because rows
 narrower than that beside a macro get no tap cells. Tap cells stand every
 25 um, and every macro has a keep-out of 1 um.
@@ -819,23 +829,34 @@ The block draws about 0.44 W over 0.120 mm2, 3.7 W/mm2 on average and
 4.2 W/mm2 over the slices. At 0.63 V the slices draw about 6.7 uA per um2.
 
 The top's mesh is sized from that density. A strap of one net between two
-bump points a distance *p* apart, with the straps of that net covering a
+feed points a distance *p* apart, with the straps of that net covering a
 fraction *f* of the layer, drops about J R *p*\ :sup:`2` / (8 *f*) at its
 middle, where J is the current density and R the sheet resistance. The kit
-gives no resistance for M8 and M9. They are taken at 0.4 ohm per square,
-the figure that the kit's RC settings give M6 and M7. With two thirds of
-the top's share (6.3 mV) for the mesh and the rest for the via stacks, and
-*f* = 0.2, the bump points of each rail must be about 60 um apart or less,
-for example with 1.6 um straps every 8 um for each net on M8 and M9. A bump
-pitch of 150 um would need straps wider than their pitch, and the chip
-needs bump points at about 60 um over this block. The bump points are given
-to the IR analysis as voltage sources. These figures are estimates, and the
-IR analysis of the first full pass replaces them.
+gives no resistance for M8 and M9. They are taken at 0.4 ohm per square, the
+figure that sign-off uses for M9. Two thirds of the top's share (6.3 mV) are
+given to the mesh and the rest to the via stacks.
 
-The mesh is first set with one 1.6 um strap of each net every 21.12 um on
-M8 and M9, a whole number of reserved M7 track periods. That gives *f*
-of about 0.08, for which the same estimate needs bump points about 38 um
-apart. The mesh is not yet sized from the IR analysis.
+The mesh has one 1.6 um strap of each net every 21.12 um on M8 and M9, a
+whole number of reserved M7 track periods, so *f* is 0.076. At 6.7 uA per
+um2 the limit on *p* is then
+
+.. math::
+
+   p \le \sqrt{8 f \Delta V / (J R)}
+     = \sqrt{8 \times 0.076 \times 6.3\,\mathrm{mV}
+       / (6.7\,\mathrm{uA/um^2} \times 0.4\,\Omega)} \approx 38\,\mathrm{um}.
+
+The feed points of each rail therefore stand on every M9 strap of that rail,
+21.12 um apart across the die, and in 12 rows 34.3 um apart along each strap
+over the 411.75 um height. That gives 168 points for each rail on the 14 straps
+of each net. The power grid stage of the top writes them from the straps it
+built, in the form that the sign-off configuration takes (``sources.VDD`` and
+``sources.VSS``). At the rails' combined density of one point in about
+360 um2 these points stand for
+a bump array and a redistribution layer above M9, not for bumps alone. A
+bump pitch of 60 um would need *f* of about 0.2, for example 1.6 um straps
+every 8.064 um on both layers. These figures are estimates, and the IR
+analysis of the first full pass replaces them.
 
 The partition meets its 1.5% with its M1 and M2 rails and its M5 straps,
 one 0.12 um strap of each net every 2.112 um, placed between the reserved

@@ -33,5 +33,32 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# bump feed points for the IR analysis
+# each rail is fed on every one of its M9 straps at points 37.4 um apart or
+# less, the spacing that the mesh's straps allow for the top's share of the
+# drop (Specification, Power)
+set block [ord::get_db_block]
+set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set rows [expr {int(ceil($height / 37.4))}]
+set pitch [expr {$height / $rows}]
+set sources [open $results/power_sources.toml w]
+foreach name {VDD VSS} {
+  set points {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      for {set row 0} {$row < $rows} {incr row} {
+        lappend points [format {["M9", %.3f, %.3f]} $x [expr {($row + 0.5) * $pitch}]]
+      }
+    }
+  }
+  puts $sources "sources.$name = \[[join $points {, }]\]"
+  puts "power sources of $name: [llength $points]"
+}
+close $sources
+
 write_db $results/pdn.odb
 write_def $results/pdn.def

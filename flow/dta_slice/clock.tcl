@@ -1,4 +1,42 @@
-# not run yet: the partition's clock tree comes with the next pass
-# it will take the macros' clock pins off the tree before clock_tree_synthesis
-# and hang them on the register tree after it, set clock_tree_built, source the
-# constraints again so that the port budgets follow the tree, and repair timing
+read_db $::env(RESULTS_DIR)/stitch.odb
+source flow/dta_slice/setup.tcl
+read_sdc constraints/dta_slice.func.sdc
+
+# clock wires are priced on M5, where the tree is routed, and not at the
+# platform's default of 51 ohm/um
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M3
+
+# the tree builder gives every SRAM clock pin a leaf buffer of its own inside
+# the register tree, so the macros stay connected here
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc constraints/dta_slice.func.sdc
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -clock clk_core
+
+# setup and hold repair
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10 -skip_pin_swap
+detailed_placement
+check_placement
+
+global_connect
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $results/clock.odb
+write_def $results/clock.def
