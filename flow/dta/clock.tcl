@@ -113,6 +113,7 @@ detailed_placement
 # timing of the tree
 set ::clock_tree_built 1
 read_sdc constraints/dta.func.sdc
+read_sdc constraints/dta.func_scan.sdc
 estimate_parasitics -placement
 
 proc mean_arrival {pins} {

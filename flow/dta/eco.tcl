@@ -4,6 +4,7 @@ set ::env(CORNERS) {SS FF}
 source flow/dta/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dta.func.sdc
+read_sdc constraints/dta.func_scan.sdc
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # timing on extracted wires

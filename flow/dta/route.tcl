@@ -4,6 +4,7 @@ set ::env(CORNERS) {SS FF}
 source flow/dta/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dta.func.sdc
+read_sdc constraints/dta.func_scan.sdc
 
 # global route
 # the top routes on M2 to M7, where every third M7 track is held by the
