@@ -139,17 +139,17 @@ $(TOP)/stitch.inputs: $(TOP)/place.odb $(SLICE)/scan_chains.tsv flow/common/stit
 $(TOP)/stitch.odb $(TOP)/scan_chains.tsv &: $(TOP)/stitch.inputs
 	$(call layout,dta,flow/common/stitch.tcl,stitch)
 
-$(TOP)/clock.inputs: $(TOP)/stitch.odb flow/dta/clock.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+$(TOP)/clock.inputs: $(TOP)/stitch.odb flow/dta/clock.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
 	@$(stamp)
 $(TOP)/clock.odb: $(TOP)/clock.inputs
 	$(call layout,dta,flow/dta/clock.tcl,clock)
 
-$(TOP)/route.inputs: $(TOP)/clock.odb $(SLICE)/dta_slice_fast.lib flow/dta/route.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+$(TOP)/route.inputs: $(TOP)/clock.odb $(SLICE)/dta_slice_fast.lib flow/dta/route.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
 	@$(stamp)
 $(TOP)/route.odb: $(TOP)/route.inputs
 	$(call layout,dta,flow/dta/route.tcl,route)
 
-$(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+$(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
 	@$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.inputs
 	$(call layout,dta,flow/dta/eco.tcl,eco)
