@@ -30,3 +30,12 @@ set_input_delay {*}$reg_outside -max 4000 $reg_inputs
 set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# register port crossing
+# The functional crossing paths end on D pins, which take no data while
+# scan_en is high, and the two trees are not balanced with each other during
+# shift, so these paths are left out here. The functional mode bounds them.
+set_false_path -from [get_cells u_reg_port.bundle_*] -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -to [get_cells u_reg_port.reg_rdata*]
+set_false_path -from [get_clocks clk_reg] -to [get_cells u_reg_core.u_request_sync.meta*]
+set_false_path -from [get_clocks clk_core] -to [get_cells u_reg_port.u_ack_sync.meta*]

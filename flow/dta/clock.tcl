@@ -105,7 +105,7 @@ foreach iterm $partitions {
 
 # the spine branch leaves the trunk at the clock pin, where the tree builder
 # took its source, so its own latency counts from there
-set branch [tree_buffer clock_spine $centre_x 1.6]
+set branch [tree_buffer clock_spine_root $centre_x 1.6]
 [$branch findITerm A] connect $port_net
 set spine_net [tree_net clock_spine $branch $spine_roots]
 detailed_placement
