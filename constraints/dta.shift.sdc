@@ -1,6 +1,6 @@
 # both clocks at the shift rate
-# the clock-domain bounds of the functional mode are left out, because the
-# tester runs both clocks from one source during shift.
+# the tester runs both clocks from one source during shift, so the scan links
+# between them are timed as one clock.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -34,8 +34,12 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # register port crossing
 # The functional crossing paths end on D pins, which take no data while
 # scan_en is high, and the two trees are not balanced with each other during
-# shift, so these paths are left out here. The functional mode bounds them.
-set_false_path -from [get_cells u_reg_port.bundle_*] -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_core] -to [get_cells u_reg_port.reg_rdata*]
-set_false_path -from [get_clocks clk_reg] -to [get_cells u_reg_core.u_request_sync.meta*]
-set_false_path -from [get_clocks clk_core] -to [get_cells u_reg_port.u_ack_sync.meta*]
+# shift. They keep the functional mode's bounds and take no hold check here.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_cells u_reg_core.u_request_sync.meta*]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_cells u_reg_core.u_request_sync.meta*]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_reg_port.u_ack_sync.meta*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_reg_port.u_ack_sync.meta*]
+set_max_delay 5000 -ignore_clock_latency -from [get_cells u_reg_port.bundle_*] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells u_reg_port.bundle_*] -to [get_clocks clk_core]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_reg_port.reg_rdata*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_reg_port.reg_rdata*]

@@ -34,6 +34,7 @@ proc cell_list {} {
   lsort -stride 2 $cells
 }
 set before [cell_list]
+repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0 -skip_pin_swap
 detailed_placement

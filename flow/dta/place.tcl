@@ -30,6 +30,9 @@ guide_cells reports3 [list $middle 330 $east 380] {u_rpt_transport3.*}
 
 global_placement -timing_driven -density 0.6
 
+# a buffer at every input, which sign-off asks of each switching port
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -10,6 +10,9 @@ set_placement_padding -global -left 1 -right 1
 set_global_routing_layer_adjustment M2-M5 0.2
 global_placement -timing_driven -routability_driven -density 0.6
 
+# a buffer at every input, which sign-off asks of each switching port
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

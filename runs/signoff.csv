@@ -1,0 +1,38 @@
+name,figure,value
+dta_slice,bench_aging_ticks_past_limit,3
+dta_slice,bench_core_reset_to_ports_low_cycles,1
+dta_slice,bench_count_full_packets,16386
+dta_slice,bench_cycles,15682
+dta_slice,bench_event_to_report_cycles,17
+dta_slice,bench_event_to_time_field_cycles,5
+dta_slice,bench_events_per_cycle,2.621
+dta_slice,bench_fill_events_per_cycle,0.5
+dta_slice,bench_flush_ack_after_core_reset_cycles,43
+dta_slice,bench_flush_cycles,1441
+dta_slice,bench_lone_hits_events_per_cycle,1
+dta_slice,bench_lone_mixed_events_per_cycle,1
+dta_slice,bench_lone_one_slice_events_per_cycle,1
+dta_slice,bench_measure_end_ns,5498.1
+dta_slice,bench_measure_start_ns,1862.1
+dta_slice,bench_miss_cycles,2
+dta_slice,bench_miss_fraction,0.098
+dta_slice,bench_paced_reports_per_cycle,0.125
+dta_slice,bench_reg_access_cycles,5
+dta_slice,bench_same_set_evict_in_flight_cycles,9
+dta_slice,bench_same_set_mixed_hits_cycles,10
+dta_slice,bench_same_set_new_flow_cycles,7
+dta_slice,bench_same_set_resident_cycles,7
+dta_slice,bench_same_set_two_new_cycles,6
+dta_slice,bench_saturated_events_per_cycle,3.984
+dta_slice,cell_area_um2,3434.95
+dta_slice,core_area_um2,23854.7
+dta_slice,die_area_um2,23854.7
+dta_slice,excepted_endpoints,0
+dta_slice,exceptions,2
+dta_slice,hold_slack_ns,0.010068
+dta_slice,period_ns,0.909
+dta_slice,power_mw,151.267
+dta_slice,setup_slack_ns,0.016353
+dta_slice,synth_cells,14592
+dta_slice,timed_endpoints,23986
+dta_slice,wire_length_um,327081
