@@ -1,7 +1,7 @@
 comma := ,
 empty :=
 space := $(empty) $(empty)
-EQ_LIBS = $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*))
+EQ_LIBS = $(sort $(foreach vt,RVT LVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 list = [$(subst $(space),$(comma) ,$(strip $(1)))]
 
 # eqcheck refuses a path through a link and inputs in its own folder, so the
