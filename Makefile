@@ -45,3 +45,14 @@ floorplan-check: $(SLICE)/place.odb $(TOP)/place.odb
 	python3 scripts/check_floorplan.py slice $(SLICE)/place.def
 	python3 scripts/check_floorplan.py top $(TOP)/place.def $(SLICE)/dta_slice.lef
 	python3 -m pytest -q tests/test_check_floorplan.py
+
+# every level from its RTL to GDS, the sign-off command at each level, the
+# partition first, and the project's own checks; each runs whatever the
+# others gave, and any failure fails the target
+.PHONY: signoff
+signoff: signoff-layout views
+	@status=0; \
+	signoff run signoff/dta_slice.toml || status=1; \
+	signoff run signoff/dta.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -31,6 +31,13 @@ estimated size. ``WAYS`` is 5, so a slice holds 1,280 flows and the block
 Size
 ~~~~
 
+The RTL is frozen from commit ``3f61a83`` on, after the first full pass to
+GDS and a whole sign-off run of each level found no fault in it. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+given in its commit. The frozen outlines are 119.232 x 200.07 um for the
+slice (23,855 um2) and 292.032 x 411.75 um for the die (120,244 um2), derived
+in the chapter Floorplan.
+
 Trial synthesis with the project's synthesis settings gave the counts
 below. At five ways the slice comes nearest its estimate. The top's own
 logic exceeds its estimate mainly because each landing buffer holds four
