@@ -129,3 +129,26 @@ layouts were not yet signed off in this pass. The top's IR drop is the
 largest open item: the slices draw their own run's power through stacked
 vias on single free M7 tracks, and the feed from the M9 bumps down to the
 slices' M5 straps has not been analysed yet.
+
+Third runs
+----------
+
+With the fixes of commit ``8636b40`` built, the slice was run whole again.
+Its port buffers now pass, and 25 checks pass, with DRC, IR drop, power and
+the gate-level runs among them. Two fail by a few picoseconds, and both are
+listed as open::
+
+    FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 63.263 ps (at most 60), u_report.g_entry[3].data[149]$_DFF_P_/CLK
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 4 pins over; worst g_way[0].u_way.forward_write$_DFF_P_/SE
+          0.3226 ns (at most 0.32)
+
+The scan-enable pins sit on the scan_en tree, which the ECO round's repair
+does not reach. In the top's third run, structure, crossings, slack in both
+modes at every corner, routing and power pass, and electrical fails only on
+``scan_in[0]``, which the placement buffers before the chains are stitched.
+Its IR drop fell from 22.7% to 7.8% on VDD and 6.9% on VSS, now worst at the
+report queue macro ``u_rpt_queue.g_bank[0]``, still far over its 1.5%. Its
+DRC and level checks had not ended when this record was written.
+

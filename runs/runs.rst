@@ -4,7 +4,9 @@ Runs
 One row for each run that reached a stage and was read. Slack is at the slow
 corner in ps, with 5% OCV, the 10% macro derate and the setup uncertainty.
 Hold is before any hold repair. Overflow is from a global route. Area is the
-design area as the placer counts it, macros included.
+design area as the placer counts it, macros included. From the first full pass
+on, slack and hold are sign-off's, over every mode and corner with extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +51,23 @@ design area as the placer counts it, macros included.
      - 0 (trial)
      - not run
      - 102,830 (86%, slices included)
+   * - `First full pass <first_full_pass.rst>`_
+     - a831cfa
+     - ``dta_slice``
+     - GDS and a whole sign-off run
+     - +16.4
+     - 0
+     - +10.1
+     - 0
+     - 0 (only stock markers)
+     - 13,405 (56%)
+   * - `First full pass <first_full_pass.rst>`_
+     - a831cfa
+     - ``dta``
+     - GDS and a whole sign-off run
+     - met
+     - 0
+     - met
+     - 0
+     - 0 router violations, deck not finished
+     - 7,124 (own cells, macros aside)

@@ -24,15 +24,15 @@ dta_slice,bench_same_set_new_flow_cycles,7
 dta_slice,bench_same_set_resident_cycles,7
 dta_slice,bench_same_set_two_new_cycles,6
 dta_slice,bench_saturated_events_per_cycle,3.984
-dta_slice,cell_area_um2,3434.95
+dta_slice,cell_area_um2,3434.7
 dta_slice,core_area_um2,23854.7
 dta_slice,die_area_um2,23854.7
 dta_slice,excepted_endpoints,0
 dta_slice,exceptions,2
-dta_slice,hold_slack_ns,0.010068
+dta_slice,hold_slack_ns,0.011193
 dta_slice,period_ns,0.909
-dta_slice,power_mw,151.267
-dta_slice,setup_slack_ns,0.016353
+dta_slice,power_mw,151.326
+dta_slice,setup_slack_ns,0.019116
 dta_slice,synth_cells,14592
 dta_slice,timed_endpoints,23986
-dta_slice,wire_length_um,327081
+dta_slice,wire_length_um,322702
