@@ -3,11 +3,16 @@ CPUS ?= 0-7
 RUN := taskset -c $(CPUS)
 export THREADS FLOW_HOME
 
+# the tree builder's own skew bound, which the clock stages pass on; unbounded,
+# it spends skew on timing
+CTS_ARGS := -max_skew 30
+export CTS_ARGS
+
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # a stage reruns only when the hash of its inputs changes: the .inputs file is
 # rewritten only then, and the stage's outputs depend on it alone.
-stamp = mkdir -p $(@D)/logs; { sha256sum $(filter-out FORCE,$^); cat build/tools.version; } > $@.new; \
+stamp = mkdir -p $(@D)/logs; { sha256sum $(filter-out FORCE,$^); cat build/tools.version; echo "CTS_ARGS $(CTS_ARGS)"; } > $@.new; \
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 build/tools.version: FORCE
