@@ -182,6 +182,7 @@ foreach index $chains members $chain_units {
   set previous [odb::dbNet_create $block scan_in_buffered$index]
   [$input_buffer findITerm Y] connect $previous
   place_near $input_buffer {*}[centre $in_port]
+  $input_buffer setDoNotTouch 1
 
   set position 0
   set inverted 0

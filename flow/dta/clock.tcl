@@ -26,7 +26,7 @@ puts "partition clock pins: [llength $partitions]"
 # the tree builder clocks the spine's registers, clock gates and report queue
 # macros from the port, and its root is moved under the H-tree below
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+  -root_buf BUFx12_ASAP7_75t_L {*}$::env(CTS_ARGS)
 set spine_roots [$port_net getITerms]
 
 # H-tree geometry
@@ -183,7 +183,7 @@ puts "spine registers: [format %.1f $spine] ps on average after $added delay buf
 # setup and hold repair
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 4 -skip_pin_swap
+repair_hold 4
 detailed_placement
 check_placement
 

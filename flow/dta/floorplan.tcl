@@ -23,8 +23,9 @@ set slice_sites [expr {[$slice getWidth] / [ord::microns_to_dbu 0.054]}]
 set slice_rows [expr {[$slice getHeight] / [ord::microns_to_dbu 0.27]}]
 set spine_sites 992
 set channel_rows [expr {(8 - $slice_rows % 8) % 8 + 40}]
-initialize_floorplan -site asap7sc7p5t -rows [expr {2 * $slice_rows + $channel_rows}] \
-  -sites [expr {2 * $slice_sites + $spine_sites}] -core_space 0
+set width [expr {(2 * $slice_sites + $spine_sites) * 0.054}]
+set height [expr {(2 * $slice_rows + $channel_rows) * 0.27}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7
 

@@ -32,9 +32,15 @@ global_placement -timing_driven -density 0.6
 
 # a buffer at every input, which sign-off asks of each switching port
 buffer_ports -inputs
+keep_port_buffers
 
+# scan_en is constant in the function mode, so its case is lifted while its
+# tree is buffered with the rest. The slew margin covers the routed wires (four
+# scan-enable pins of the slice were 3 ps over in the first full pass).
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # setup repair

@@ -21,7 +21,7 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 4 -skip_pin_swap
+repair_hold 4
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -8,9 +8,12 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
 # the tree builder gives every SRAM clock pin a leaf buffer of its own inside
-# the register tree, so the macros stay connected here
+# the register tree, so the macros stay connected here. Leaves drive 32
+# registers at most: in the first full pass they drove up to 64, and one
+# register read 63 ps of clock slew at the typical corner once routed,
+# against sign-off's 60.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_size 32 {*}$::env(CTS_ARGS)
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -22,7 +25,7 @@ report_clock_latency -clock clk_core
 
 # setup and hold repair
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10 -skip_pin_swap
+repair_hold 4
 detailed_placement
 check_placement
 

@@ -33,9 +33,13 @@ proc cell_list {} {
   lsort -stride 2 $cells
 }
 set before [cell_list]
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5 -skip_pin_swap
+# the route stage kept its hold margin, so the ECO takes only the misses
+# that extraction shows
+repair_hold -0.5
 detailed_placement
 global_route -end_incremental
 if {[cell_list] eq $before} {

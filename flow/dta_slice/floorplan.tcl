@@ -17,7 +17,7 @@ read_sdc constraints/dta_slice.func.sdc
 # short at its east mouth. The width is rounded to 2,208 sites, a whole number
 # of the top's reserved M7 track periods (0.192 um), so the straps sit between
 # reserved tracks in both orientations. The outline is frozen with the RTL.
-initialize_floorplan -site asap7sc7p5t -rows 741 -sites 2208 -core_space 0
+initialize_floorplan -site asap7sc7p5t -die_area {0 0 119.232 200.07} -core_area {0 0 119.232 200.07}
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5
 
