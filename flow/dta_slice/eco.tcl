@@ -37,9 +37,14 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
-# the route stage kept its hold margin, so the ECO takes only the misses
-# that extraction shows
-repair_hold -0.5
+# hold into the state macros read 0.4 ps short at sign-off's fast corner
+# with no margin here, since their views are typical only
+repair_hold 3
+
+# slew of the nets that the hold cells drive
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 if {[cell_list] eq $before} {
