@@ -843,27 +843,33 @@ gives no resistance for M8 and M9. They are taken at 0.4 ohm per square, the
 figure that sign-off uses for M9. Two thirds of the top's share (6.3 mV) are
 given to the mesh and the rest to the via stacks.
 
-The mesh has one 1.6 um strap of each net every 21.12 um on M8 and M9, a
-whole number of reserved M7 track periods, so *f* is 0.076. At 6.7 uA per
-um2 the limit on *p* is then
+The first full pass measured 151 mW in each slice, 10 uA per um2 at 0.63 V,
+half as much again as the estimate above. The mesh therefore has one 2.0 um
+strap of each net every 10.08 um on M8 and every 10.56 um on M9, the widest
+strap that the deck allows on these layers, so *f* is about 0.19 and
 
 .. math::
 
    p \le \sqrt{8 f \Delta V / (J R)}
-     = \sqrt{8 \times 0.076 \times 6.3\,\mathrm{mV}
-       / (6.7\,\mathrm{uA/um^2} \times 0.4\,\Omega)} \approx 38\,\mathrm{um}.
+     = \sqrt{8 \times 0.19 \times 6.3\,\mathrm{mV}
+       / (10\,\mathrm{uA/um^2} \times 0.4\,\Omega)} \approx 49\,\mathrm{um}.
 
-The feed points of each rail therefore stand on every M9 strap of that rail,
-21.12 um apart across the die, and in 12 rows 34.3 um apart along each strap
-over the 411.75 um height. That gives 168 points for each rail on the 14 straps
-of each net. The power grid stage of the top writes them from the straps it
-built, in the form that the sign-off configuration takes (``sources.VDD`` and
-``sources.VSS``). At the rails' combined density of one point in about
-360 um2 these points stand for
-a bump array and a redistribution layer above M9, not for bumps alone. A
-bump pitch of 60 um would need *f* of about 0.2, for example 1.6 um straps
-every 8.064 um on both layers. These figures are estimates, and the IR
-analysis of the first full pass replaces them.
+The feed points of each rail stand on every M9 strap of that rail, in rows
+26.46 um apart (an eighth of the 211.68 um pitch of the slice rows), with one
+row along the middle of each slice row. That gives 405 points for VDD and 420
+for VSS. The power grid stage of the top writes them from the straps it built
+(``power_sources.toml``), in the form that the sign-off configuration takes
+(``sources.VDD`` and ``sources.VSS``). At one point in about 140 um2 for both
+rails these points stand for a bump array and a redistribution layer above
+M9, not for bumps alone.
+
+Sign-off's drop analysis draws a partition's current at the middle of each of
+its M5 supply straps, so each pair of M8 straps (one of each net) straddles
+the middle of a slice row, and a stacked via lands within about 1.5 um of that
+point on every strap. The die centre falls between two pairs, which leaves
+the clock bar its M6 tracks. Each stack from M5 to M8 is one column of at
+most 7 cuts 80 nm apart, to keep the deck's V6 spacing and the 640 nm limit on
+the height of an M6 pad.
 
 The partition meets its 1.5% with its M1 and M2 rails and its M5 straps,
 one 0.12 um strap of each net every 2.112 um, placed between the reserved
@@ -872,8 +878,9 @@ tracks. A state macro draws 22.6 uA/um2, 3.4 times the slice average, so the
 straps over the state macros are the first place to widen if the first IR
 analysis shows the partition's share exceeded there.
 
-The spine carries the same M5 straps as the partitions, and the supply pins
-of the four report queue macros (M4) join them through a macro grid.
+The spine carries the same M5 straps as the partitions. The four report
+queue macros draw about 60 uA per um2, so each has its own M5 straps every
+0.576 um over its M4 supply pins, with stacks up to the M8 straps.
 
 Scan and test
 -------------

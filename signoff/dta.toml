@@ -51,11 +51,11 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "the lockup latch between the clk_reg and clk_core parts of scan chain 0"
 
-# bump feed points on the M9 straps, written by the top's power grid stage
-# from the bump plan of the specification's Power section
+# bump feed points on the M9 straps, as the top's power grid stage writes them
+# (power_sources.toml) from the bump plan of the specification's Power section
 [power]
-sources.VDD = [["M9", 282.760, 17.156], ["M9", 282.760, 51.469], ["M9", 282.760, 85.781], ["M9", 282.760, 120.094], ["M9", 282.760, 154.406], ["M9", 282.760, 188.719], ["M9", 282.760, 223.031], ["M9", 282.760, 257.344], ["M9", 282.760, 291.656], ["M9", 282.760, 325.969], ["M9", 282.760, 360.281], ["M9", 282.760, 394.594], ["M9", 261.640, 17.156], ["M9", 261.640, 51.469], ["M9", 261.640, 85.781], ["M9", 261.640, 120.094], ["M9", 261.640, 154.406], ["M9", 261.640, 188.719], ["M9", 261.640, 223.031], ["M9", 261.640, 257.344], ["M9", 261.640, 291.656], ["M9", 261.640, 325.969], ["M9", 261.640, 360.281], ["M9", 261.640, 394.594], ["M9", 240.520, 17.156], ["M9", 240.520, 51.469], ["M9", 240.520, 85.781], ["M9", 240.520, 120.094], ["M9", 240.520, 154.406], ["M9", 240.520, 188.719], ["M9", 240.520, 223.031], ["M9", 240.520, 257.344], ["M9", 240.520, 291.656], ["M9", 240.520, 325.969], ["M9", 240.520, 360.281], ["M9", 240.520, 394.594], ["M9", 219.400, 17.156], ["M9", 219.400, 51.469], ["M9", 219.400, 85.781], ["M9", 219.400, 120.094], ["M9", 219.400, 154.406], ["M9", 219.400, 188.719], ["M9", 219.400, 223.031], ["M9", 219.400, 257.344], ["M9", 219.400, 291.656], ["M9", 219.400, 325.969], ["M9", 219.400, 360.281], ["M9", 219.400, 394.594], ["M9", 198.280, 17.156], ["M9", 198.280, 51.469], ["M9", 198.280, 85.781], ["M9", 198.280, 120.094], ["M9", 198.280, 154.406], ["M9", 198.280, 188.719], ["M9", 198.280, 223.031], ["M9", 198.280, 257.344], ["M9", 198.280, 291.656], ["M9", 198.280, 325.969], ["M9", 198.280, 360.281], ["M9", 198.280, 394.594], ["M9", 177.160, 17.156], ["M9", 177.160, 51.469], ["M9", 177.160, 85.781], ["M9", 177.160, 120.094], ["M9", 177.160, 154.406], ["M9", 177.160, 188.719], ["M9", 177.160, 223.031], ["M9", 177.160, 257.344], ["M9", 177.160, 291.656], ["M9", 177.160, 325.969], ["M9", 177.160, 360.281], ["M9", 177.160, 394.594], ["M9", 156.040, 17.156], ["M9", 156.040, 51.469], ["M9", 156.040, 85.781], ["M9", 156.040, 120.094], ["M9", 156.040, 154.406], ["M9", 156.040, 188.719], ["M9", 156.040, 223.031], ["M9", 156.040, 257.344], ["M9", 156.040, 291.656], ["M9", 156.040, 325.969], ["M9", 156.040, 360.281], ["M9", 156.040, 394.594], ["M9", 134.920, 17.156], ["M9", 134.920, 51.469], ["M9", 134.920, 85.781], ["M9", 134.920, 120.094], ["M9", 134.920, 154.406], ["M9", 134.920, 188.719], ["M9", 134.920, 223.031], ["M9", 134.920, 257.344], ["M9", 134.920, 291.656], ["M9", 134.920, 325.969], ["M9", 134.920, 360.281], ["M9", 134.920, 394.594], ["M9", 113.800, 17.156], ["M9", 113.800, 51.469], ["M9", 113.800, 85.781], ["M9", 113.800, 120.094], ["M9", 113.800, 154.406], ["M9", 113.800, 188.719], ["M9", 113.800, 223.031], ["M9", 113.800, 257.344], ["M9", 113.800, 291.656], ["M9", 113.800, 325.969], ["M9", 113.800, 360.281], ["M9", 113.800, 394.594], ["M9", 92.680, 17.156], ["M9", 92.680, 51.469], ["M9", 92.680, 85.781], ["M9", 92.680, 120.094], ["M9", 92.680, 154.406], ["M9", 92.680, 188.719], ["M9", 92.680, 223.031], ["M9", 92.680, 257.344], ["M9", 92.680, 291.656], ["M9", 92.680, 325.969], ["M9", 92.680, 360.281], ["M9", 92.680, 394.594], ["M9", 71.560, 17.156], ["M9", 71.560, 51.469], ["M9", 71.560, 85.781], ["M9", 71.560, 120.094], ["M9", 71.560, 154.406], ["M9", 71.560, 188.719], ["M9", 71.560, 223.031], ["M9", 71.560, 257.344], ["M9", 71.560, 291.656], ["M9", 71.560, 325.969], ["M9", 71.560, 360.281], ["M9", 71.560, 394.594], ["M9", 50.440, 17.156], ["M9", 50.440, 51.469], ["M9", 50.440, 85.781], ["M9", 50.440, 120.094], ["M9", 50.440, 154.406], ["M9", 50.440, 188.719], ["M9", 50.440, 223.031], ["M9", 50.440, 257.344], ["M9", 50.440, 291.656], ["M9", 50.440, 325.969], ["M9", 50.440, 360.281], ["M9", 50.440, 394.594], ["M9", 29.320, 17.156], ["M9", 29.320, 51.469], ["M9", 29.320, 85.781], ["M9", 29.320, 120.094], ["M9", 29.320, 154.406], ["M9", 29.320, 188.719], ["M9", 29.320, 223.031], ["M9", 29.320, 257.344], ["M9", 29.320, 291.656], ["M9", 29.320, 325.969], ["M9", 29.320, 360.281], ["M9", 29.320, 394.594], ["M9", 8.200, 17.156], ["M9", 8.200, 51.469], ["M9", 8.200, 85.781], ["M9", 8.200, 120.094], ["M9", 8.200, 154.406], ["M9", 8.200, 188.719], ["M9", 8.200, 223.031], ["M9", 8.200, 257.344], ["M9", 8.200, 291.656], ["M9", 8.200, 325.969], ["M9", 8.200, 360.281], ["M9", 8.200, 394.594]]
-sources.VSS = [["M9", 279.560, 17.156], ["M9", 279.560, 51.469], ["M9", 279.560, 85.781], ["M9", 279.560, 120.094], ["M9", 279.560, 154.406], ["M9", 279.560, 188.719], ["M9", 279.560, 223.031], ["M9", 279.560, 257.344], ["M9", 279.560, 291.656], ["M9", 279.560, 325.969], ["M9", 279.560, 360.281], ["M9", 279.560, 394.594], ["M9", 258.440, 17.156], ["M9", 258.440, 51.469], ["M9", 258.440, 85.781], ["M9", 258.440, 120.094], ["M9", 258.440, 154.406], ["M9", 258.440, 188.719], ["M9", 258.440, 223.031], ["M9", 258.440, 257.344], ["M9", 258.440, 291.656], ["M9", 258.440, 325.969], ["M9", 258.440, 360.281], ["M9", 258.440, 394.594], ["M9", 237.320, 17.156], ["M9", 237.320, 51.469], ["M9", 237.320, 85.781], ["M9", 237.320, 120.094], ["M9", 237.320, 154.406], ["M9", 237.320, 188.719], ["M9", 237.320, 223.031], ["M9", 237.320, 257.344], ["M9", 237.320, 291.656], ["M9", 237.320, 325.969], ["M9", 237.320, 360.281], ["M9", 237.320, 394.594], ["M9", 216.200, 17.156], ["M9", 216.200, 51.469], ["M9", 216.200, 85.781], ["M9", 216.200, 120.094], ["M9", 216.200, 154.406], ["M9", 216.200, 188.719], ["M9", 216.200, 223.031], ["M9", 216.200, 257.344], ["M9", 216.200, 291.656], ["M9", 216.200, 325.969], ["M9", 216.200, 360.281], ["M9", 216.200, 394.594], ["M9", 195.080, 17.156], ["M9", 195.080, 51.469], ["M9", 195.080, 85.781], ["M9", 195.080, 120.094], ["M9", 195.080, 154.406], ["M9", 195.080, 188.719], ["M9", 195.080, 223.031], ["M9", 195.080, 257.344], ["M9", 195.080, 291.656], ["M9", 195.080, 325.969], ["M9", 195.080, 360.281], ["M9", 195.080, 394.594], ["M9", 173.960, 17.156], ["M9", 173.960, 51.469], ["M9", 173.960, 85.781], ["M9", 173.960, 120.094], ["M9", 173.960, 154.406], ["M9", 173.960, 188.719], ["M9", 173.960, 223.031], ["M9", 173.960, 257.344], ["M9", 173.960, 291.656], ["M9", 173.960, 325.969], ["M9", 173.960, 360.281], ["M9", 173.960, 394.594], ["M9", 152.840, 17.156], ["M9", 152.840, 51.469], ["M9", 152.840, 85.781], ["M9", 152.840, 120.094], ["M9", 152.840, 154.406], ["M9", 152.840, 188.719], ["M9", 152.840, 223.031], ["M9", 152.840, 257.344], ["M9", 152.840, 291.656], ["M9", 152.840, 325.969], ["M9", 152.840, 360.281], ["M9", 152.840, 394.594], ["M9", 131.720, 17.156], ["M9", 131.720, 51.469], ["M9", 131.720, 85.781], ["M9", 131.720, 120.094], ["M9", 131.720, 154.406], ["M9", 131.720, 188.719], ["M9", 131.720, 223.031], ["M9", 131.720, 257.344], ["M9", 131.720, 291.656], ["M9", 131.720, 325.969], ["M9", 131.720, 360.281], ["M9", 131.720, 394.594], ["M9", 110.600, 17.156], ["M9", 110.600, 51.469], ["M9", 110.600, 85.781], ["M9", 110.600, 120.094], ["M9", 110.600, 154.406], ["M9", 110.600, 188.719], ["M9", 110.600, 223.031], ["M9", 110.600, 257.344], ["M9", 110.600, 291.656], ["M9", 110.600, 325.969], ["M9", 110.600, 360.281], ["M9", 110.600, 394.594], ["M9", 89.480, 17.156], ["M9", 89.480, 51.469], ["M9", 89.480, 85.781], ["M9", 89.480, 120.094], ["M9", 89.480, 154.406], ["M9", 89.480, 188.719], ["M9", 89.480, 223.031], ["M9", 89.480, 257.344], ["M9", 89.480, 291.656], ["M9", 89.480, 325.969], ["M9", 89.480, 360.281], ["M9", 89.480, 394.594], ["M9", 68.360, 17.156], ["M9", 68.360, 51.469], ["M9", 68.360, 85.781], ["M9", 68.360, 120.094], ["M9", 68.360, 154.406], ["M9", 68.360, 188.719], ["M9", 68.360, 223.031], ["M9", 68.360, 257.344], ["M9", 68.360, 291.656], ["M9", 68.360, 325.969], ["M9", 68.360, 360.281], ["M9", 68.360, 394.594], ["M9", 47.240, 17.156], ["M9", 47.240, 51.469], ["M9", 47.240, 85.781], ["M9", 47.240, 120.094], ["M9", 47.240, 154.406], ["M9", 47.240, 188.719], ["M9", 47.240, 223.031], ["M9", 47.240, 257.344], ["M9", 47.240, 291.656], ["M9", 47.240, 325.969], ["M9", 47.240, 360.281], ["M9", 47.240, 394.594], ["M9", 26.120, 17.156], ["M9", 26.120, 51.469], ["M9", 26.120, 85.781], ["M9", 26.120, 120.094], ["M9", 26.120, 154.406], ["M9", 26.120, 188.719], ["M9", 26.120, 223.031], ["M9", 26.120, 257.344], ["M9", 26.120, 291.656], ["M9", 26.120, 325.969], ["M9", 26.120, 360.281], ["M9", 26.120, 394.594], ["M9", 5.000, 17.156], ["M9", 5.000, 51.469], ["M9", 5.000, 85.781], ["M9", 5.000, 120.094], ["M9", 5.000, 154.406], ["M9", 5.000, 188.719], ["M9", 5.000, 223.031], ["M9", 5.000, 257.344], ["M9", 5.000, 291.656], ["M9", 5.000, 325.969], ["M9", 5.000, 360.281], ["M9", 5.000, 394.594]]
+sources.VDD = [["M9", 281.840, 20.655], ["M9", 281.840, 47.115], ["M9", 281.840, 73.575], ["M9", 281.840, 100.035], ["M9", 281.840, 126.495], ["M9", 281.840, 152.955], ["M9", 281.840, 179.415], ["M9", 281.840, 205.875], ["M9", 281.840, 232.335], ["M9", 281.840, 258.795], ["M9", 281.840, 285.255], ["M9", 281.840, 311.715], ["M9", 281.840, 338.175], ["M9", 281.840, 364.635], ["M9", 281.840, 391.095], ["M9", 271.280, 20.655], ["M9", 271.280, 47.115], ["M9", 271.280, 73.575], ["M9", 271.280, 100.035], ["M9", 271.280, 126.495], ["M9", 271.280, 152.955], ["M9", 271.280, 179.415], ["M9", 271.280, 205.875], ["M9", 271.280, 232.335], ["M9", 271.280, 258.795], ["M9", 271.280, 285.255], ["M9", 271.280, 311.715], ["M9", 271.280, 338.175], ["M9", 271.280, 364.635], ["M9", 271.280, 391.095], ["M9", 260.720, 20.655], ["M9", 260.720, 47.115], ["M9", 260.720, 73.575], ["M9", 260.720, 100.035], ["M9", 260.720, 126.495], ["M9", 260.720, 152.955], ["M9", 260.720, 179.415], ["M9", 260.720, 205.875], ["M9", 260.720, 232.335], ["M9", 260.720, 258.795], ["M9", 260.720, 285.255], ["M9", 260.720, 311.715], ["M9", 260.720, 338.175], ["M9", 260.720, 364.635], ["M9", 260.720, 391.095], ["M9", 250.160, 20.655], ["M9", 250.160, 47.115], ["M9", 250.160, 73.575], ["M9", 250.160, 100.035], ["M9", 250.160, 126.495], ["M9", 250.160, 152.955], ["M9", 250.160, 179.415], ["M9", 250.160, 205.875], ["M9", 250.160, 232.335], ["M9", 250.160, 258.795], ["M9", 250.160, 285.255], ["M9", 250.160, 311.715], ["M9", 250.160, 338.175], ["M9", 250.160, 364.635], ["M9", 250.160, 391.095], ["M9", 239.600, 20.655], ["M9", 239.600, 47.115], ["M9", 239.600, 73.575], ["M9", 239.600, 100.035], ["M9", 239.600, 126.495], ["M9", 239.600, 152.955], ["M9", 239.600, 179.415], ["M9", 239.600, 205.875], ["M9", 239.600, 232.335], ["M9", 239.600, 258.795], ["M9", 239.600, 285.255], ["M9", 239.600, 311.715], ["M9", 239.600, 338.175], ["M9", 239.600, 364.635], ["M9", 239.600, 391.095], ["M9", 229.040, 20.655], ["M9", 229.040, 47.115], ["M9", 229.040, 73.575], ["M9", 229.040, 100.035], ["M9", 229.040, 126.495], ["M9", 229.040, 152.955], ["M9", 229.040, 179.415], ["M9", 229.040, 205.875], ["M9", 229.040, 232.335], ["M9", 229.040, 258.795], ["M9", 229.040, 285.255], ["M9", 229.040, 311.715], ["M9", 229.040, 338.175], ["M9", 229.040, 364.635], ["M9", 229.040, 391.095], ["M9", 218.480, 20.655], ["M9", 218.480, 47.115], ["M9", 218.480, 73.575], ["M9", 218.480, 100.035], ["M9", 218.480, 126.495], ["M9", 218.480, 152.955], ["M9", 218.480, 179.415], ["M9", 218.480, 205.875], ["M9", 218.480, 232.335], ["M9", 218.480, 258.795], ["M9", 218.480, 285.255], ["M9", 218.480, 311.715], ["M9", 218.480, 338.175], ["M9", 218.480, 364.635], ["M9", 218.480, 391.095], ["M9", 207.920, 20.655], ["M9", 207.920, 47.115], ["M9", 207.920, 73.575], ["M9", 207.920, 100.035], ["M9", 207.920, 126.495], ["M9", 207.920, 152.955], ["M9", 207.920, 179.415], ["M9", 207.920, 205.875], ["M9", 207.920, 232.335], ["M9", 207.920, 258.795], ["M9", 207.920, 285.255], ["M9", 207.920, 311.715], ["M9", 207.920, 338.175], ["M9", 207.920, 364.635], ["M9", 207.920, 391.095], ["M9", 197.360, 20.655], ["M9", 197.360, 47.115], ["M9", 197.360, 73.575], ["M9", 197.360, 100.035], ["M9", 197.360, 126.495], ["M9", 197.360, 152.955], ["M9", 197.360, 179.415], ["M9", 197.360, 205.875], ["M9", 197.360, 232.335], ["M9", 197.360, 258.795], ["M9", 197.360, 285.255], ["M9", 197.360, 311.715], ["M9", 197.360, 338.175], ["M9", 197.360, 364.635], ["M9", 197.360, 391.095], ["M9", 186.800, 20.655], ["M9", 186.800, 47.115], ["M9", 186.800, 73.575], ["M9", 186.800, 100.035], ["M9", 186.800, 126.495], ["M9", 186.800, 152.955], ["M9", 186.800, 179.415], ["M9", 186.800, 205.875], ["M9", 186.800, 232.335], ["M9", 186.800, 258.795], ["M9", 186.800, 285.255], ["M9", 186.800, 311.715], ["M9", 186.800, 338.175], ["M9", 186.800, 364.635], ["M9", 186.800, 391.095], ["M9", 176.240, 20.655], ["M9", 176.240, 47.115], ["M9", 176.240, 73.575], ["M9", 176.240, 100.035], ["M9", 176.240, 126.495], ["M9", 176.240, 152.955], ["M9", 176.240, 179.415], ["M9", 176.240, 205.875], ["M9", 176.240, 232.335], ["M9", 176.240, 258.795], ["M9", 176.240, 285.255], ["M9", 176.240, 311.715], ["M9", 176.240, 338.175], ["M9", 176.240, 364.635], ["M9", 176.240, 391.095], ["M9", 165.680, 20.655], ["M9", 165.680, 47.115], ["M9", 165.680, 73.575], ["M9", 165.680, 100.035], ["M9", 165.680, 126.495], ["M9", 165.680, 152.955], ["M9", 165.680, 179.415], ["M9", 165.680, 205.875], ["M9", 165.680, 232.335], ["M9", 165.680, 258.795], ["M9", 165.680, 285.255], ["M9", 165.680, 311.715], ["M9", 165.680, 338.175], ["M9", 165.680, 364.635], ["M9", 165.680, 391.095], ["M9", 155.120, 20.655], ["M9", 155.120, 47.115], ["M9", 155.120, 73.575], ["M9", 155.120, 100.035], ["M9", 155.120, 126.495], ["M9", 155.120, 152.955], ["M9", 155.120, 179.415], ["M9", 155.120, 205.875], ["M9", 155.120, 232.335], ["M9", 155.120, 258.795], ["M9", 155.120, 285.255], ["M9", 155.120, 311.715], ["M9", 155.120, 338.175], ["M9", 155.120, 364.635], ["M9", 155.120, 391.095], ["M9", 144.560, 20.655], ["M9", 144.560, 47.115], ["M9", 144.560, 73.575], ["M9", 144.560, 100.035], ["M9", 144.560, 126.495], ["M9", 144.560, 152.955], ["M9", 144.560, 179.415], ["M9", 144.560, 205.875], ["M9", 144.560, 232.335], ["M9", 144.560, 258.795], ["M9", 144.560, 285.255], ["M9", 144.560, 311.715], ["M9", 144.560, 338.175], ["M9", 144.560, 364.635], ["M9", 144.560, 391.095], ["M9", 134.000, 20.655], ["M9", 134.000, 47.115], ["M9", 134.000, 73.575], ["M9", 134.000, 100.035], ["M9", 134.000, 126.495], ["M9", 134.000, 152.955], ["M9", 134.000, 179.415], ["M9", 134.000, 205.875], ["M9", 134.000, 232.335], ["M9", 134.000, 258.795], ["M9", 134.000, 285.255], ["M9", 134.000, 311.715], ["M9", 134.000, 338.175], ["M9", 134.000, 364.635], ["M9", 134.000, 391.095], ["M9", 123.440, 20.655], ["M9", 123.440, 47.115], ["M9", 123.440, 73.575], ["M9", 123.440, 100.035], ["M9", 123.440, 126.495], ["M9", 123.440, 152.955], ["M9", 123.440, 179.415], ["M9", 123.440, 205.875], ["M9", 123.440, 232.335], ["M9", 123.440, 258.795], ["M9", 123.440, 285.255], ["M9", 123.440, 311.715], ["M9", 123.440, 338.175], ["M9", 123.440, 364.635], ["M9", 123.440, 391.095], ["M9", 112.880, 20.655], ["M9", 112.880, 47.115], ["M9", 112.880, 73.575], ["M9", 112.880, 100.035], ["M9", 112.880, 126.495], ["M9", 112.880, 152.955], ["M9", 112.880, 179.415], ["M9", 112.880, 205.875], ["M9", 112.880, 232.335], ["M9", 112.880, 258.795], ["M9", 112.880, 285.255], ["M9", 112.880, 311.715], ["M9", 112.880, 338.175], ["M9", 112.880, 364.635], ["M9", 112.880, 391.095], ["M9", 102.320, 20.655], ["M9", 102.320, 47.115], ["M9", 102.320, 73.575], ["M9", 102.320, 100.035], ["M9", 102.320, 126.495], ["M9", 102.320, 152.955], ["M9", 102.320, 179.415], ["M9", 102.320, 205.875], ["M9", 102.320, 232.335], ["M9", 102.320, 258.795], ["M9", 102.320, 285.255], ["M9", 102.320, 311.715], ["M9", 102.320, 338.175], ["M9", 102.320, 364.635], ["M9", 102.320, 391.095], ["M9", 91.760, 20.655], ["M9", 91.760, 47.115], ["M9", 91.760, 73.575], ["M9", 91.760, 100.035], ["M9", 91.760, 126.495], ["M9", 91.760, 152.955], ["M9", 91.760, 179.415], ["M9", 91.760, 205.875], ["M9", 91.760, 232.335], ["M9", 91.760, 258.795], ["M9", 91.760, 285.255], ["M9", 91.760, 311.715], ["M9", 91.760, 338.175], ["M9", 91.760, 364.635], ["M9", 91.760, 391.095], ["M9", 81.200, 20.655], ["M9", 81.200, 47.115], ["M9", 81.200, 73.575], ["M9", 81.200, 100.035], ["M9", 81.200, 126.495], ["M9", 81.200, 152.955], ["M9", 81.200, 179.415], ["M9", 81.200, 205.875], ["M9", 81.200, 232.335], ["M9", 81.200, 258.795], ["M9", 81.200, 285.255], ["M9", 81.200, 311.715], ["M9", 81.200, 338.175], ["M9", 81.200, 364.635], ["M9", 81.200, 391.095], ["M9", 70.640, 20.655], ["M9", 70.640, 47.115], ["M9", 70.640, 73.575], ["M9", 70.640, 100.035], ["M9", 70.640, 126.495], ["M9", 70.640, 152.955], ["M9", 70.640, 179.415], ["M9", 70.640, 205.875], ["M9", 70.640, 232.335], ["M9", 70.640, 258.795], ["M9", 70.640, 285.255], ["M9", 70.640, 311.715], ["M9", 70.640, 338.175], ["M9", 70.640, 364.635], ["M9", 70.640, 391.095], ["M9", 60.080, 20.655], ["M9", 60.080, 47.115], ["M9", 60.080, 73.575], ["M9", 60.080, 100.035], ["M9", 60.080, 126.495], ["M9", 60.080, 152.955], ["M9", 60.080, 179.415], ["M9", 60.080, 205.875], ["M9", 60.080, 232.335], ["M9", 60.080, 258.795], ["M9", 60.080, 285.255], ["M9", 60.080, 311.715], ["M9", 60.080, 338.175], ["M9", 60.080, 364.635], ["M9", 60.080, 391.095], ["M9", 49.520, 20.655], ["M9", 49.520, 47.115], ["M9", 49.520, 73.575], ["M9", 49.520, 100.035], ["M9", 49.520, 126.495], ["M9", 49.520, 152.955], ["M9", 49.520, 179.415], ["M9", 49.520, 205.875], ["M9", 49.520, 232.335], ["M9", 49.520, 258.795], ["M9", 49.520, 285.255], ["M9", 49.520, 311.715], ["M9", 49.520, 338.175], ["M9", 49.520, 364.635], ["M9", 49.520, 391.095], ["M9", 38.960, 20.655], ["M9", 38.960, 47.115], ["M9", 38.960, 73.575], ["M9", 38.960, 100.035], ["M9", 38.960, 126.495], ["M9", 38.960, 152.955], ["M9", 38.960, 179.415], ["M9", 38.960, 205.875], ["M9", 38.960, 232.335], ["M9", 38.960, 258.795], ["M9", 38.960, 285.255], ["M9", 38.960, 311.715], ["M9", 38.960, 338.175], ["M9", 38.960, 364.635], ["M9", 38.960, 391.095], ["M9", 28.400, 20.655], ["M9", 28.400, 47.115], ["M9", 28.400, 73.575], ["M9", 28.400, 100.035], ["M9", 28.400, 126.495], ["M9", 28.400, 152.955], ["M9", 28.400, 179.415], ["M9", 28.400, 205.875], ["M9", 28.400, 232.335], ["M9", 28.400, 258.795], ["M9", 28.400, 285.255], ["M9", 28.400, 311.715], ["M9", 28.400, 338.175], ["M9", 28.400, 364.635], ["M9", 28.400, 391.095], ["M9", 17.840, 20.655], ["M9", 17.840, 47.115], ["M9", 17.840, 73.575], ["M9", 17.840, 100.035], ["M9", 17.840, 126.495], ["M9", 17.840, 152.955], ["M9", 17.840, 179.415], ["M9", 17.840, 205.875], ["M9", 17.840, 232.335], ["M9", 17.840, 258.795], ["M9", 17.840, 285.255], ["M9", 17.840, 311.715], ["M9", 17.840, 338.175], ["M9", 17.840, 364.635], ["M9", 17.840, 391.095], ["M9", 7.280, 20.655], ["M9", 7.280, 47.115], ["M9", 7.280, 73.575], ["M9", 7.280, 100.035], ["M9", 7.280, 126.495], ["M9", 7.280, 152.955], ["M9", 7.280, 179.415], ["M9", 7.280, 205.875], ["M9", 7.280, 232.335], ["M9", 7.280, 258.795], ["M9", 7.280, 285.255], ["M9", 7.280, 311.715], ["M9", 7.280, 338.175], ["M9", 7.280, 364.635], ["M9", 7.280, 391.095]]
+sources.VSS = [["M9", 287.120, 20.655], ["M9", 287.120, 47.115], ["M9", 287.120, 73.575], ["M9", 287.120, 100.035], ["M9", 287.120, 126.495], ["M9", 287.120, 152.955], ["M9", 287.120, 179.415], ["M9", 287.120, 205.875], ["M9", 287.120, 232.335], ["M9", 287.120, 258.795], ["M9", 287.120, 285.255], ["M9", 287.120, 311.715], ["M9", 287.120, 338.175], ["M9", 287.120, 364.635], ["M9", 287.120, 391.095], ["M9", 276.560, 20.655], ["M9", 276.560, 47.115], ["M9", 276.560, 73.575], ["M9", 276.560, 100.035], ["M9", 276.560, 126.495], ["M9", 276.560, 152.955], ["M9", 276.560, 179.415], ["M9", 276.560, 205.875], ["M9", 276.560, 232.335], ["M9", 276.560, 258.795], ["M9", 276.560, 285.255], ["M9", 276.560, 311.715], ["M9", 276.560, 338.175], ["M9", 276.560, 364.635], ["M9", 276.560, 391.095], ["M9", 266.000, 20.655], ["M9", 266.000, 47.115], ["M9", 266.000, 73.575], ["M9", 266.000, 100.035], ["M9", 266.000, 126.495], ["M9", 266.000, 152.955], ["M9", 266.000, 179.415], ["M9", 266.000, 205.875], ["M9", 266.000, 232.335], ["M9", 266.000, 258.795], ["M9", 266.000, 285.255], ["M9", 266.000, 311.715], ["M9", 266.000, 338.175], ["M9", 266.000, 364.635], ["M9", 266.000, 391.095], ["M9", 255.440, 20.655], ["M9", 255.440, 47.115], ["M9", 255.440, 73.575], ["M9", 255.440, 100.035], ["M9", 255.440, 126.495], ["M9", 255.440, 152.955], ["M9", 255.440, 179.415], ["M9", 255.440, 205.875], ["M9", 255.440, 232.335], ["M9", 255.440, 258.795], ["M9", 255.440, 285.255], ["M9", 255.440, 311.715], ["M9", 255.440, 338.175], ["M9", 255.440, 364.635], ["M9", 255.440, 391.095], ["M9", 244.880, 20.655], ["M9", 244.880, 47.115], ["M9", 244.880, 73.575], ["M9", 244.880, 100.035], ["M9", 244.880, 126.495], ["M9", 244.880, 152.955], ["M9", 244.880, 179.415], ["M9", 244.880, 205.875], ["M9", 244.880, 232.335], ["M9", 244.880, 258.795], ["M9", 244.880, 285.255], ["M9", 244.880, 311.715], ["M9", 244.880, 338.175], ["M9", 244.880, 364.635], ["M9", 244.880, 391.095], ["M9", 234.320, 20.655], ["M9", 234.320, 47.115], ["M9", 234.320, 73.575], ["M9", 234.320, 100.035], ["M9", 234.320, 126.495], ["M9", 234.320, 152.955], ["M9", 234.320, 179.415], ["M9", 234.320, 205.875], ["M9", 234.320, 232.335], ["M9", 234.320, 258.795], ["M9", 234.320, 285.255], ["M9", 234.320, 311.715], ["M9", 234.320, 338.175], ["M9", 234.320, 364.635], ["M9", 234.320, 391.095], ["M9", 223.760, 20.655], ["M9", 223.760, 47.115], ["M9", 223.760, 73.575], ["M9", 223.760, 100.035], ["M9", 223.760, 126.495], ["M9", 223.760, 152.955], ["M9", 223.760, 179.415], ["M9", 223.760, 205.875], ["M9", 223.760, 232.335], ["M9", 223.760, 258.795], ["M9", 223.760, 285.255], ["M9", 223.760, 311.715], ["M9", 223.760, 338.175], ["M9", 223.760, 364.635], ["M9", 223.760, 391.095], ["M9", 213.200, 20.655], ["M9", 213.200, 47.115], ["M9", 213.200, 73.575], ["M9", 213.200, 100.035], ["M9", 213.200, 126.495], ["M9", 213.200, 152.955], ["M9", 213.200, 179.415], ["M9", 213.200, 205.875], ["M9", 213.200, 232.335], ["M9", 213.200, 258.795], ["M9", 213.200, 285.255], ["M9", 213.200, 311.715], ["M9", 213.200, 338.175], ["M9", 213.200, 364.635], ["M9", 213.200, 391.095], ["M9", 202.640, 20.655], ["M9", 202.640, 47.115], ["M9", 202.640, 73.575], ["M9", 202.640, 100.035], ["M9", 202.640, 126.495], ["M9", 202.640, 152.955], ["M9", 202.640, 179.415], ["M9", 202.640, 205.875], ["M9", 202.640, 232.335], ["M9", 202.640, 258.795], ["M9", 202.640, 285.255], ["M9", 202.640, 311.715], ["M9", 202.640, 338.175], ["M9", 202.640, 364.635], ["M9", 202.640, 391.095], ["M9", 192.080, 20.655], ["M9", 192.080, 47.115], ["M9", 192.080, 73.575], ["M9", 192.080, 100.035], ["M9", 192.080, 126.495], ["M9", 192.080, 152.955], ["M9", 192.080, 179.415], ["M9", 192.080, 205.875], ["M9", 192.080, 232.335], ["M9", 192.080, 258.795], ["M9", 192.080, 285.255], ["M9", 192.080, 311.715], ["M9", 192.080, 338.175], ["M9", 192.080, 364.635], ["M9", 192.080, 391.095], ["M9", 181.520, 20.655], ["M9", 181.520, 47.115], ["M9", 181.520, 73.575], ["M9", 181.520, 100.035], ["M9", 181.520, 126.495], ["M9", 181.520, 152.955], ["M9", 181.520, 179.415], ["M9", 181.520, 205.875], ["M9", 181.520, 232.335], ["M9", 181.520, 258.795], ["M9", 181.520, 285.255], ["M9", 181.520, 311.715], ["M9", 181.520, 338.175], ["M9", 181.520, 364.635], ["M9", 181.520, 391.095], ["M9", 170.960, 20.655], ["M9", 170.960, 47.115], ["M9", 170.960, 73.575], ["M9", 170.960, 100.035], ["M9", 170.960, 126.495], ["M9", 170.960, 152.955], ["M9", 170.960, 179.415], ["M9", 170.960, 205.875], ["M9", 170.960, 232.335], ["M9", 170.960, 258.795], ["M9", 170.960, 285.255], ["M9", 170.960, 311.715], ["M9", 170.960, 338.175], ["M9", 170.960, 364.635], ["M9", 170.960, 391.095], ["M9", 160.400, 20.655], ["M9", 160.400, 47.115], ["M9", 160.400, 73.575], ["M9", 160.400, 100.035], ["M9", 160.400, 126.495], ["M9", 160.400, 152.955], ["M9", 160.400, 179.415], ["M9", 160.400, 205.875], ["M9", 160.400, 232.335], ["M9", 160.400, 258.795], ["M9", 160.400, 285.255], ["M9", 160.400, 311.715], ["M9", 160.400, 338.175], ["M9", 160.400, 364.635], ["M9", 160.400, 391.095], ["M9", 149.840, 20.655], ["M9", 149.840, 47.115], ["M9", 149.840, 73.575], ["M9", 149.840, 100.035], ["M9", 149.840, 126.495], ["M9", 149.840, 152.955], ["M9", 149.840, 179.415], ["M9", 149.840, 205.875], ["M9", 149.840, 232.335], ["M9", 149.840, 258.795], ["M9", 149.840, 285.255], ["M9", 149.840, 311.715], ["M9", 149.840, 338.175], ["M9", 149.840, 364.635], ["M9", 149.840, 391.095], ["M9", 139.280, 20.655], ["M9", 139.280, 47.115], ["M9", 139.280, 73.575], ["M9", 139.280, 100.035], ["M9", 139.280, 126.495], ["M9", 139.280, 152.955], ["M9", 139.280, 179.415], ["M9", 139.280, 205.875], ["M9", 139.280, 232.335], ["M9", 139.280, 258.795], ["M9", 139.280, 285.255], ["M9", 139.280, 311.715], ["M9", 139.280, 338.175], ["M9", 139.280, 364.635], ["M9", 139.280, 391.095], ["M9", 128.720, 20.655], ["M9", 128.720, 47.115], ["M9", 128.720, 73.575], ["M9", 128.720, 100.035], ["M9", 128.720, 126.495], ["M9", 128.720, 152.955], ["M9", 128.720, 179.415], ["M9", 128.720, 205.875], ["M9", 128.720, 232.335], ["M9", 128.720, 258.795], ["M9", 128.720, 285.255], ["M9", 128.720, 311.715], ["M9", 128.720, 338.175], ["M9", 128.720, 364.635], ["M9", 128.720, 391.095], ["M9", 118.160, 20.655], ["M9", 118.160, 47.115], ["M9", 118.160, 73.575], ["M9", 118.160, 100.035], ["M9", 118.160, 126.495], ["M9", 118.160, 152.955], ["M9", 118.160, 179.415], ["M9", 118.160, 205.875], ["M9", 118.160, 232.335], ["M9", 118.160, 258.795], ["M9", 118.160, 285.255], ["M9", 118.160, 311.715], ["M9", 118.160, 338.175], ["M9", 118.160, 364.635], ["M9", 118.160, 391.095], ["M9", 107.600, 20.655], ["M9", 107.600, 47.115], ["M9", 107.600, 73.575], ["M9", 107.600, 100.035], ["M9", 107.600, 126.495], ["M9", 107.600, 152.955], ["M9", 107.600, 179.415], ["M9", 107.600, 205.875], ["M9", 107.600, 232.335], ["M9", 107.600, 258.795], ["M9", 107.600, 285.255], ["M9", 107.600, 311.715], ["M9", 107.600, 338.175], ["M9", 107.600, 364.635], ["M9", 107.600, 391.095], ["M9", 97.040, 20.655], ["M9", 97.040, 47.115], ["M9", 97.040, 73.575], ["M9", 97.040, 100.035], ["M9", 97.040, 126.495], ["M9", 97.040, 152.955], ["M9", 97.040, 179.415], ["M9", 97.040, 205.875], ["M9", 97.040, 232.335], ["M9", 97.040, 258.795], ["M9", 97.040, 285.255], ["M9", 97.040, 311.715], ["M9", 97.040, 338.175], ["M9", 97.040, 364.635], ["M9", 97.040, 391.095], ["M9", 86.480, 20.655], ["M9", 86.480, 47.115], ["M9", 86.480, 73.575], ["M9", 86.480, 100.035], ["M9", 86.480, 126.495], ["M9", 86.480, 152.955], ["M9", 86.480, 179.415], ["M9", 86.480, 205.875], ["M9", 86.480, 232.335], ["M9", 86.480, 258.795], ["M9", 86.480, 285.255], ["M9", 86.480, 311.715], ["M9", 86.480, 338.175], ["M9", 86.480, 364.635], ["M9", 86.480, 391.095], ["M9", 75.920, 20.655], ["M9", 75.920, 47.115], ["M9", 75.920, 73.575], ["M9", 75.920, 100.035], ["M9", 75.920, 126.495], ["M9", 75.920, 152.955], ["M9", 75.920, 179.415], ["M9", 75.920, 205.875], ["M9", 75.920, 232.335], ["M9", 75.920, 258.795], ["M9", 75.920, 285.255], ["M9", 75.920, 311.715], ["M9", 75.920, 338.175], ["M9", 75.920, 364.635], ["M9", 75.920, 391.095], ["M9", 65.360, 20.655], ["M9", 65.360, 47.115], ["M9", 65.360, 73.575], ["M9", 65.360, 100.035], ["M9", 65.360, 126.495], ["M9", 65.360, 152.955], ["M9", 65.360, 179.415], ["M9", 65.360, 205.875], ["M9", 65.360, 232.335], ["M9", 65.360, 258.795], ["M9", 65.360, 285.255], ["M9", 65.360, 311.715], ["M9", 65.360, 338.175], ["M9", 65.360, 364.635], ["M9", 65.360, 391.095], ["M9", 54.800, 20.655], ["M9", 54.800, 47.115], ["M9", 54.800, 73.575], ["M9", 54.800, 100.035], ["M9", 54.800, 126.495], ["M9", 54.800, 152.955], ["M9", 54.800, 179.415], ["M9", 54.800, 205.875], ["M9", 54.800, 232.335], ["M9", 54.800, 258.795], ["M9", 54.800, 285.255], ["M9", 54.800, 311.715], ["M9", 54.800, 338.175], ["M9", 54.800, 364.635], ["M9", 54.800, 391.095], ["M9", 44.240, 20.655], ["M9", 44.240, 47.115], ["M9", 44.240, 73.575], ["M9", 44.240, 100.035], ["M9", 44.240, 126.495], ["M9", 44.240, 152.955], ["M9", 44.240, 179.415], ["M9", 44.240, 205.875], ["M9", 44.240, 232.335], ["M9", 44.240, 258.795], ["M9", 44.240, 285.255], ["M9", 44.240, 311.715], ["M9", 44.240, 338.175], ["M9", 44.240, 364.635], ["M9", 44.240, 391.095], ["M9", 33.680, 20.655], ["M9", 33.680, 47.115], ["M9", 33.680, 73.575], ["M9", 33.680, 100.035], ["M9", 33.680, 126.495], ["M9", 33.680, 152.955], ["M9", 33.680, 179.415], ["M9", 33.680, 205.875], ["M9", 33.680, 232.335], ["M9", 33.680, 258.795], ["M9", 33.680, 285.255], ["M9", 33.680, 311.715], ["M9", 33.680, 338.175], ["M9", 33.680, 364.635], ["M9", 33.680, 391.095], ["M9", 23.120, 20.655], ["M9", 23.120, 47.115], ["M9", 23.120, 73.575], ["M9", 23.120, 100.035], ["M9", 23.120, 126.495], ["M9", 23.120, 152.955], ["M9", 23.120, 179.415], ["M9", 23.120, 205.875], ["M9", 23.120, 232.335], ["M9", 23.120, 258.795], ["M9", 23.120, 285.255], ["M9", 23.120, 311.715], ["M9", 23.120, 338.175], ["M9", 23.120, 364.635], ["M9", 23.120, 391.095], ["M9", 12.560, 20.655], ["M9", 12.560, 47.115], ["M9", 12.560, 73.575], ["M9", 12.560, 100.035], ["M9", 12.560, 126.495], ["M9", 12.560, 152.955], ["M9", 12.560, 179.415], ["M9", 12.560, 205.875], ["M9", 12.560, 232.335], ["M9", 12.560, 258.795], ["M9", 12.560, 285.255], ["M9", 12.560, 311.715], ["M9", 12.560, 338.175], ["M9", 12.560, 364.635], ["M9", 12.560, 391.095], ["M9", 2.000, 20.655], ["M9", 2.000, 47.115], ["M9", 2.000, 73.575], ["M9", 2.000, 100.035], ["M9", 2.000, 126.495], ["M9", 2.000, 152.955], ["M9", 2.000, 179.415], ["M9", 2.000, 205.875], ["M9", 2.000, 232.335], ["M9", 2.000, 258.795], ["M9", 2.000, 285.255], ["M9", 2.000, 311.715], ["M9", 2.000, 338.175], ["M9", 2.000, 364.635], ["M9", 2.000, 391.095]]
 
 # the register port drops address bits [1:0], and no register holds more
 # than 11 bits of write data
