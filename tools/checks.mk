@@ -3,7 +3,7 @@ flat_mode = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
 flat_inputs = $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(call spef,dta,$(1)) $(call spef,dta_slice,$(1))
 
-$(CHECKS)/flat/%.txt: scripts/flat_timing.tcl constraints/dta.func.sdc constraints/dta.shift.sdc \
+$(CHECKS)/flat/%.txt: scripts/flat_timing.tcl constraints/dta.func.sdc constraints/dta.func_scan.sdc constraints/dta.shift.sdc \
 		constraints/dta.common.sdc $(wildcard $(call flat_inputs,SS) $(call flat_inputs,FF))
 	@$(call require,$(call flat_inputs,$(flat_corner)))
 	@mkdir -p $(@D)
