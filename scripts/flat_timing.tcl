@@ -26,6 +26,9 @@ foreach slice $slices {
 # the port budgets follow the built tree, as at sign-off
 set ::clock_tree_built 1
 read_sdc constraints/dta.$mode.sdc
+if {$mode eq "func"} {
+  read_sdc constraints/dta.func_scan.sdc
+}
 set_propagated_clock [all_clocks]
 
 set report [open $out/${mode}_$corner.txt w]

@@ -40,9 +40,9 @@ def stitched_slice():
 
 
 def test_latency_one_stage_longer(tmp_path):
-    rtl = damaged_rtl(tmp_path, "ev_transport.sv", [
+    rtl = damaged_rtl(tmp_path, "transport.sv", [
         ("  logic         second_clk;\n",
-         "  logic         second_clk;\n  logic         extra_valid;\n  logic [153:0] extra_data;\n"),
+         "  logic         second_clk;\n  logic         extra_valid;\n  logic [WIDTH-1:0] extra_data;\n"),
         ("  always_ff @(posedge second_clk) begin\n    out_data <= first_data;\n  end\n",
          "  always_ff @(posedge clk) begin\n    extra_data <= first_data;\n    out_data <= extra_data;\n  end\n"),
         ("      out_valid <= 1'b0;\n", "      extra_valid <= 1'b0;\n      out_valid <= 1'b0;\n"),
