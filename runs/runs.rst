@@ -6,7 +6,8 @@ corner in ps, with 5% OCV, the 10% macro derate and the setup uncertainty.
 Hold is before any hold repair. Overflow is from a global route. Area is the
 design area as the placer counts it, macros included. From the first full pass
 on, slack and hold are sign-off's, over every mode and corner with extracted
-parasitics.
+parasitics. The flow's figures at each stage of the latest run are in
+`the stage table <stages.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +72,23 @@ parasitics.
      - 0
      - 0 router violations, deck not finished
      - 7,124 (own cells, macros aside)
+   * - `First full pass, fourth runs <first_full_pass.rst>`_
+     - cdf873b
+     - ``dta_slice``
+     - GDS and a whole sign-off run, passed
+     - +19.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 13,270 (56%)
+   * - `First full pass, fourth runs <first_full_pass.rst>`_
+     - cdf873b
+     - ``dta``
+     - GDS and a whole sign-off run, open on IR drop and DRC
+     - +19.1
+     - 0
+     - +0.8
+     - 0
+     - 18 (M4.S.2)
+     - 103,675 (86%, slices included)

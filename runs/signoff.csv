@@ -1,4 +1,42 @@
 name,figure,value
+dta,bench_aging_ticks_past_limit,3
+dta,bench_core_reset_to_ports_low_cycles,1
+dta,bench_count_full_packets,16386
+dta,bench_cycles,15682
+dta,bench_event_to_report_cycles,17
+dta,bench_event_to_time_field_cycles,5
+dta,bench_events_per_cycle,2.621
+dta,bench_fill_events_per_cycle,0.5
+dta,bench_flush_ack_after_core_reset_cycles,43
+dta,bench_flush_cycles,1441
+dta,bench_lone_hits_events_per_cycle,1
+dta,bench_lone_mixed_events_per_cycle,1
+dta,bench_lone_one_slice_events_per_cycle,1
+dta,bench_measure_end_ns,5498.1
+dta,bench_measure_start_ns,1862.1
+dta,bench_miss_cycles,2
+dta,bench_miss_fraction,0.098
+dta,bench_paced_reports_per_cycle,0.125
+dta,bench_reg_access_cycles,5
+dta,bench_same_set_evict_in_flight_cycles,9
+dta,bench_same_set_mixed_hits_cycles,10
+dta,bench_same_set_new_flow_cycles,7
+dta,bench_same_set_resident_cycles,7
+dta,bench_same_set_two_new_cycles,6
+dta,bench_saturated_events_per_cycle,3.984
+dta,cell_area_um2,7180.18
+dta,core_area_um2,22056.6
+dta,die_area_um2,120244
+dta,excepted_endpoints,256
+dta,exceptions,24
+dta,hold_slack_ns,0.000849
+dta,max_delays_ns,5.909
+dta,period_ns,0.909
+dta,power_mw,647.651
+dta,setup_slack_ns,0.019102
+dta,synth_cells,26922
+dta,timed_endpoints,51504
+dta,wire_length_um,582680
 dta_slice,bench_aging_ticks_past_limit,3
 dta_slice,bench_core_reset_to_ports_low_cycles,1
 dta_slice,bench_count_full_packets,16386
@@ -24,15 +62,15 @@ dta_slice,bench_same_set_new_flow_cycles,7
 dta_slice,bench_same_set_resident_cycles,7
 dta_slice,bench_same_set_two_new_cycles,6
 dta_slice,bench_saturated_events_per_cycle,3.984
-dta_slice,cell_area_um2,3434.7
+dta_slice,cell_area_um2,3300.88
 dta_slice,core_area_um2,23854.7
 dta_slice,die_area_um2,23854.7
 dta_slice,excepted_endpoints,0
 dta_slice,exceptions,2
-dta_slice,hold_slack_ns,0.011193
+dta_slice,hold_slack_ns,0.010878
 dta_slice,period_ns,0.909
-dta_slice,power_mw,151.326
-dta_slice,setup_slack_ns,0.019116
+dta_slice,power_mw,151.215
+dta_slice,setup_slack_ns,0.019886
 dta_slice,synth_cells,14592
 dta_slice,timed_endpoints,23986
-dta_slice,wire_length_um,322702
+dta_slice,wire_length_um,324889
