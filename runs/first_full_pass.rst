@@ -280,13 +280,22 @@ within 5.1 ps of each other. These miss, and each stands in
      - 3%
      - 5.97%
 
-The flat sessions show what the slice's timing views hide. With 32 registers
-a leaf the slice's tree grew from 335 to 368 ps, and the spine branch, which
-is balanced to the views' latency, is early against the slice registers on
-extracted wires. That skew sets the boundary hold misses, the insertion
-delay and the skew across the hierarchy, so the next pass must balance the
-spine branch against flat arrivals. The M4 spacing markers lie at the east
+The flat sessions show what the slice's timing views hide. The slow view
+gives the slice's clock tree path as 240 to 301 ps (early and late) at its
+sharpest clock edge and up to 347 ps at its slowest, while flat timing reads
+387 ps from the tap to the latest slice register. The spine branch is
+balanced to the view, so it is early against the slice registers, and the
+top alone, timed by the same view, does not see it. That skew sets the
+boundary hold misses and the skew across the hierarchy. With 32 registers a
+leaf the slice's tree also grew from 335 to 368 ps, which puts the insertion
+delay over its target. The next pass must make the view's clock latency
+agree with flat timing before the spine branch is balanced again. The M4 spacing markers lie at the east
 pin edge of the state macro ``g_way[3].u_state_low`` inside ``u_slice0``. The
 slice's own deck passed on the windows that it drew, in its run and in a
 second draw (``--seed 7``), and the top's deck sampled 252 of 1,260 windows,
 so other copies of the same spot may carry it too.
+
+The fault tests of these checks (``make check-faults``) pass except
+``test_undamaged_databases_pass``, which runs the cell counts on the latest
+databases and expects every target met, so it fails while the top's hold
+cells stay at 8.3%.
