@@ -809,8 +809,13 @@ Power
 -----
 
 Static IR drop at the slow corner is limited to 3% per rail, shared out as
-1.5% in the partition and 1.5% at the top, since their drops add. At
-0.63 V each share is about 9.5 mV.
+1.0% in the partition (6.3 mV at 0.63 V) and 2.0% at the top (12.6 mV), since
+their drops add. The top's mesh and via stacks carry every partition's current
+as well as the spine's, and the drop along a partition's M5 straps is counted
+at the top, where sign-off's analysis draws the partition's current (below).
+The first plan shared the 3% out evenly, 1.5% each; the first full pass
+measured 0.26% in the slice and over 5% at the top, and the shares were moved
+to match where the drop arises.
 
 .. list-table::
    :header-rows: 1
@@ -840,8 +845,11 @@ feed points a distance *p* apart, with the straps of that net covering a
 fraction *f* of the layer, drops about J R *p*\ :sup:`2` / (8 *f*) at its
 middle, where J is the current density and R the sheet resistance. The kit
 gives no resistance for M8 and M9. They are taken at 0.4 ohm per square, the
-figure that sign-off uses for M9. Two thirds of the top's share (6.3 mV) are
-given to the mesh and the rest to the via stacks.
+figure that sign-off uses for M9. The mesh was sized when the top's share
+was 1.5% (9.5 mV): two thirds of it (6.3 mV) go to the mesh and the rest to
+the via stacks. The share of 2.0% leaves the remaining 6.3 mV to the via
+stacks and the partitions' M5 straps, where sign-off's analysis places the
+partition's current.
 
 The first full pass measured 151 mW in each slice, 10 uA per um2 at 0.63 V,
 half as much again as the estimate above. The mesh therefore has one 2.0 um
@@ -871,7 +879,7 @@ the clock bar its M6 tracks. Each stack from M5 to M8 is one column of at
 most 7 cuts 80 nm apart, to keep the deck's V6 spacing and the 640 nm limit on
 the height of an M6 pad.
 
-The partition meets its 1.5% with its M1 and M2 rails and its M5 straps,
+The partition meets its 1.0% with its M1 and M2 rails and its M5 straps,
 one 0.12 um strap of each net every 2.112 um, placed between the reserved
 M7 tracks. The top's mesh feeds them through stacked vias on free M7
 tracks. A state macro draws 22.6 uA/um2, 3.4 times the slice average, so the

@@ -8,6 +8,9 @@ import sys
 from pathlib import Path
 
 LIMIT_PCT = 3.0
+# each level's share of the limit (specification, Power); each level's own
+# sign-off judges its share, and this check only shows it beside the sum
+SHARE_PCT = {"dta_slice": 1.0, "dta": 2.0}
 
 
 def level_drop(path):
@@ -30,7 +33,8 @@ def main(argv):
     drops = {}
     for level, path in (("dta_slice", argv[1]), ("dta", argv[2])):
         drops[level], status = level_drop(path)
-        print(f"  {level:9}  {drops[level]:.2f}% worst rail (ir {status})")
+        print(f"  {level:9}  {drops[level]:.2f}% worst rail against its share of {SHARE_PCT[level]:.1f}% "
+              f"(ir {status})")
 
     # the worst rail of each level is added, which can only exceed the sum on any one rail
     total = sum(drops.values())

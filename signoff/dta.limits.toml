@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -67,3 +67,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 2.2
+
+[[goal]]
+figure = "die_area_um2"
+min = 120244
+max = 120245

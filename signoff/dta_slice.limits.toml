@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 38000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"
@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+min = 23854
+max = 23855
