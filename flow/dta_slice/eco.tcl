@@ -2,85 +2,15 @@ read_db $::env(RESULTS_DIR)/route.odb
 # hold is repaired at the slow and fast corners together
 set ::env(CORNERS) {SS FF}
 source flow/dta_slice/setup.tcl
+source flow/common/eco_steps.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dta_slice.func.sdc
 set_routing_layers -signal M2-M5 -clock M2-M5
 
-# timing on extracted wires
-# the parasitics go through a SPEF, read for each corner, because the
-# incremental route below would otherwise take the timer back to its estimates
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route.spef
-remove_fillers
-global_route -start_incremental
-foreach name $corners {
-  read_spef -corner $name $results/route.spef
-}
-report_worst_slack -max
-report_worst_slack -min
+start_eco
 
-# last setup and hold misses
-# the repairs run on the routed layout, and only the nets they touch are
-# routed again. Extraction drops the router's patches from the database, so a
-# round that changes no cell keeps the routed database as it was.
-proc cell_list {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match FILLER* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} {
-      lappend cells [$inst getName] [[$inst getMaster] getName]
-    }
-  }
-  lsort -stride 2 $cells
-}
-set before [cell_list]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap
 # hold into the state macros read 0.4 ps short at sign-off's fast corner
 # with no margin here, since their views are typical only
 repair_hold 3
 
-# slew of the nets that the hold cells drive
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental
-if {[cell_list] eq $before} {
-  puts "no cell changed: the routed database stands as the final one"
-  foreach kind {odb def} {
-    file copy -force $results/route.$kind $results/final.$kind
-    file mtime $results/final.$kind [clock seconds]
-  }
-} else {
-  detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
-
-  # a route that stops with violations goes on from where it stopped, twice at most
-  for {set round 0} {$round < 2} {incr round} {
-    set report [open $results/eco_drc.rpt]
-    set left [regexp -all {violation type} [read $report]]
-    close $report
-    if {!$left} {
-      break
-    }
-    puts "violations left after the eco route: $left"
-    detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
-  }
-  source flow/common/fill.tcl
-  write_db $results/final.odb
-  write_def $results/final.def
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $results/final.v
-
-# final timing
-report_design_area
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-report_checks -path_delay max -group_path_count 5 -digits 1
-report_checks -path_delay min -group_path_count 5 -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+finish_eco M5

@@ -1,5 +1,6 @@
 read_db $::env(RESULTS_DIR)/pdn.odb
 source flow/dta_slice/setup.tcl
+source flow/common/place_steps.tcl
 read_sdc constraints/dta_slice.func.sdc
 
 # a site of padding on each side of every cell spreads the pins, and the
@@ -10,52 +11,5 @@ set_placement_padding -global -left 1 -right 1
 set_global_routing_layer_adjustment M2-M5 0.2
 global_placement -timing_driven -routability_driven -density 0.6
 
-# a buffer at every input, which sign-off asks of each switching port
-buffer_ports -inputs
-keep_port_buffers
-
-# scan_en is constant in the function mode, so its case is lifted while its
-# tree is buffered with the rest. The slew margin covers the routed wires (four
-# scan-enable pins of the slice were 3 ps over in the first full pass).
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-
-# setup repair
-# pins are not swapped, so the logic stays as synthesized and easy to prove
-estimate_parasitics -placement
-report_worst_slack -max
-repair_timing -setup -skip_pin_swap
-detailed_placement
-check_placement
-
-# supplies of the cells that repair added
-global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-puts "unconnected supply pins: $unconnected"
-
-estimate_parasitics -placement
-report_design_area
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-check_setup -verbose
-
-write_db $results/place.odb
-write_def $results/place.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/place.v
+repair_placement
+finish_placement

@@ -1,0 +1,32 @@
+# setup and hold repair on the global routes
+proc repair_global_routes {} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap
+  repair_hold 4
+  detailed_placement
+  global_route -end_incremental
+  global_connect
+
+  estimate_parasitics -global_routing
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# antennas, fill and the routed database
+proc finish_routing {} {
+  global results
+
+  # the kit gives no antenna rules, so the check is kept to show that it runs
+  check_antennas -report_file $results/antenna.rpt
+
+  source flow/common/fill.tcl
+
+  report_design_area
+  write_db $results/route.odb
+  write_def $results/route.def
+}
