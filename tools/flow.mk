@@ -62,7 +62,7 @@ $(SLICE)/pdn.inputs: $(SLICE)/scan.odb flow/dta_slice/pdn.tcl $(SLICE_SETUP) FOR
 $(SLICE)/pdn.odb: $(SLICE)/pdn.inputs
 	$(call layout,dta_slice,flow/dta_slice/pdn.tcl,pdn)
 
-$(SLICE)/place.inputs: $(SLICE)/pdn.odb flow/dta_slice/place.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+$(SLICE)/place.inputs: $(SLICE)/pdn.odb flow/dta_slice/place.tcl flow/common/place_steps.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
 	@$(stamp)
 $(SLICE)/place.odb: $(SLICE)/place.inputs
 	$(call layout,dta_slice,flow/dta_slice/place.tcl,place)
@@ -77,12 +77,12 @@ $(SLICE)/clock.inputs: $(SLICE)/stitch.odb flow/dta_slice/clock.tcl $(SLICE_SETU
 $(SLICE)/clock.odb: $(SLICE)/clock.inputs
 	$(call layout,dta_slice,flow/dta_slice/clock.tcl,clock)
 
-$(SLICE)/route.inputs: $(SLICE)/clock.odb flow/dta_slice/route.tcl flow/common/fill.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+$(SLICE)/route.inputs: $(SLICE)/clock.odb flow/dta_slice/route.tcl flow/common/route_steps.tcl flow/common/fill.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
 	@$(stamp)
 $(SLICE)/route.odb: $(SLICE)/route.inputs
 	$(call layout,dta_slice,flow/dta_slice/route.tcl,route)
 
-$(SLICE)/final.inputs: $(SLICE)/route.odb flow/dta_slice/eco.tcl flow/common/fill.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+$(SLICE)/final.inputs: $(SLICE)/route.odb flow/dta_slice/eco.tcl flow/common/eco_steps.tcl flow/common/fill.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
 	@$(stamp)
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/final.inputs
 	$(call layout,dta_slice,flow/dta_slice/eco.tcl,eco)
@@ -134,7 +134,7 @@ $(TOP)/pdn.inputs: $(TOP)/scan.odb flow/dta/pdn.tcl $(TOP_SETUP) FORCE
 $(TOP)/pdn.odb: $(TOP)/pdn.inputs
 	$(call layout,dta,flow/dta/pdn.tcl,pdn)
 
-$(TOP)/place.inputs: $(TOP)/pdn.odb flow/dta/place.tcl flow/common/guide.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+$(TOP)/place.inputs: $(TOP)/pdn.odb flow/dta/place.tcl flow/common/place_steps.tcl flow/common/guide.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/place.odb: $(TOP)/place.inputs
 	$(call layout,dta,flow/dta/place.tcl,place)
@@ -149,12 +149,12 @@ $(TOP)/clock.inputs: $(TOP)/stitch.odb flow/dta/clock.tcl $(TOP_SETUP) $(TOP_SDC
 $(TOP)/clock.odb: $(TOP)/clock.inputs
 	$(call layout,dta,flow/dta/clock.tcl,clock)
 
-$(TOP)/route.inputs: $(TOP)/clock.odb $(SLICE)/dta_slice_fast.lib flow/dta/route.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
+$(TOP)/route.inputs: $(TOP)/clock.odb $(SLICE)/dta_slice_fast.lib flow/dta/route.tcl flow/common/route_steps.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
 	@$(stamp)
 $(TOP)/route.odb: $(TOP)/route.inputs
 	$(call layout,dta,flow/dta/route.tcl,route)
 
-$(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
+$(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.tcl flow/common/eco_steps.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
 	@$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.inputs
 	$(call layout,dta,flow/dta/eco.tcl,eco)
