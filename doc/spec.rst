@@ -614,19 +614,55 @@ lie at the middle of each partition's spine-facing edge. The buffers stand
 at mirrored positions, so the wire lengths to the four taps are equal by
 construction. On the die given under Floorplan, a path from the pin to a tap
 is about 205 um of trunk, 27 um of bar and 105 um of leg, about 340 um in
-all.
+all. The tree's buffers are SLVT ``BUFx16f``, five from the pin to a tap.
+
+The script (``flow/dta/htree.tcl``) finds the clock pin, the partitions'
+clock pins, the reserved M7 tracks and the outline in the database, so it
+builds the same tree after a change of outline. It stops with a message when
+the four partition clock pins are not mirrored about the die centre.
 
 The kit allows only some widths on M6 and M7 (0.032, 0.160, 0.288, 0.416 and
 0.544 um), and any wire wider than the minimum needs 0.072 um of spacing. The
-bar on M6 therefore uses 0.160 um wires at 0.072 um spacing. On M7 no wide
-wire fits between two reserved tracks (0.160 um apart), so the trunk and legs
-use two minimum-width wires on the two free tracks, joined at every via.
+bar on M6 therefore uses 0.160 um wires at 0.072 um spacing, given to the
+router as a non-default rule. On M7 no wide wire fits between two reserved
+tracks (0.160 um apart), so the plan gives the trunk and legs two
+minimum-width wires on the two free tracks, joined at every via. A routing
+rule cannot express a pair of joined wires, and the router takes the trunk
+and legs as single minimum-width wires (design review V2).
 
-The spine's own registers hang on a branch of the trunk that the tree
-builder makes, balanced to the partitions' internal clock latency as read
-from their timing views. One partition placed in both orientations lands its
-clock tap at the same height in each, because its clock pin is at the middle
-of its spine-facing edge.
+The spine's registers hang on five branches, each a tree of its own that
+the tree builder makes below a branch buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Leaves the H-tree
+     - Registers
+   * - one for each partition
+     - on the leg, beside that partition's tap buffer
+     - the event transport (``u_ev_transport``), report transport
+       (``u_rpt_transport``) and landing buffer (``g_landing``) that serve
+       the partition
+   * - centre
+     - on the bar, beside the centre buffer
+     - all others: input units, crossbar, report merge, queue, pacer and
+       register core
+
+A path across a partition boundary therefore shares the trunk, the bar and
+the leg with its partner register, and only the branch below the tap and
+the partition's own tree are not common to both ends. With 5% on-chip
+variation each side's separate latency costs about 5% of it in setup and in
+hold, so the shared H-tree takes that cost off about 200 ps of each path.
+
+Each branch is balanced to the partitions' internal clock latency. Delay
+buffers go between the branch buffer and its tree until the mean arrival at
+the branch's registers is within half a buffer of the mean arrival at the
+partitions' registers, which the clock stage takes as the tap arrival plus
+the middle of the partition view's early and late clock tree path, read at
+the tap's slew. One partition placed in both orientations lands its clock
+tap at the same height in each, because its clock pin is at the middle of
+its spine-facing edge.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +678,7 @@ of its spine-facing edge.
      - about 150 ps of H-tree and 200 ps in the partition
    * - skew across the hierarchy
      - 100 ps
-     - spine branch balanced to the partitions
+     - spine branches balanced to the partitions
 
 ``clk_reg`` has a small separate tree at the north edge, and is not
 balanced with ``clk_core``.

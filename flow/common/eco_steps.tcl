@@ -1,3 +1,5 @@
+source flow/common/route_steps.tcl
+
 # the repairs run on the routed layout, and only the nets they touch are
 # routed again. Extraction drops the router's patches from the database, so a
 # round that changes no cell keeps the routed database as it was.
@@ -53,19 +55,7 @@ proc finish_eco {top_layer} {
       file mtime $results/final.$kind [clock seconds]
     }
   } else {
-    detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
-
-    # a route that stops with violations goes on from where it stopped, twice at most
-    for {set round 0} {$round < 2} {incr round} {
-      set report [open $results/eco_drc.rpt]
-      set left [regexp -all {violation type} [read $report]]
-      close $report
-      if {!$left} {
-        break
-      }
-      puts "violations left after the eco route: $left"
-      detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
-    }
+    route_details $results/eco_drc.rpt $top_layer
     source flow/common/fill.tcl
     write_db $results/final.odb
     write_def $results/final.def

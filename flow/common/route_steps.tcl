@@ -30,3 +30,22 @@ proc finish_routing {} {
   write_db $results/route.odb
   write_def $results/route.def
 }
+
+# detailed route
+# the router stops on its own when a round gains too little, with violations
+# left (613 after four rounds on the slice's first SLVT clock tree, falling by
+# a third a round), so a route that stops so goes on from where it stopped,
+# twice at most
+proc route_details {report top_layer} {
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer
+  for {set round 0} {$round < 2} {incr round} {
+    set file [open $report]
+    set left [regexp -all {violation type} [read $file]]
+    close $file
+    if {!$left} {
+      break
+    }
+    puts "violations left after the route: $left"
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer
+  }
+}

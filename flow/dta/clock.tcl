@@ -7,107 +7,87 @@ set_wire_rc -signal -layer M3
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set clock_port [$block findBTerm clk_core]
-set port_net [$clock_port getNet]
+set port_net [[$block findBTerm clk_core] getNet]
 
-# partition clock pins come off the net, to be fed by the H-tree
-set partitions {}
+# spine branches
+# the transport and landing registers that serve one partition hang on a
+# branch taken at that partition's tap, and the central logic on one taken at
+# the die centre, so that a path across a partition boundary shares the trunk,
+# bar and leg with its partner register and only the two branches below the
+# tap differ
+proc clock_branch {name} {
+  if {[regexp {^u_(ev|rpt)_transport([0-3])[.]} $name -> link slice]} {
+    return $slice
+  }
+  if {[regexp {^g_landing\\?\[([0-3])\\?\]} $name -> slice]} {
+    return $slice
+  }
+  return centre
+}
+set branches {0 1 2 3 centre}
+set sinks {}
 foreach iterm [$port_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "dta_slice"} {
-    lappend partitions $iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] && [$inst findITerm clk_core] ne "NULL"} {
+    $iterm disconnect
+    continue
+  }
+  dict lappend sinks [clock_branch [$inst getName]] $iterm
+}
+foreach branch $branches {
+  puts "branch $branch: [llength [dict get $sinks $branch]] clock pins"
+}
+
+# H-tree
+source flow/dta/htree.tcl
+
+# branch buffers
+# a partition's branch leaves its leg beside the tap, and the central branch
+# leaves the bar beside the centre buffer, one row below the tree's own buffer,
+# where the legalizer may move it
+set branch_points {}
+dict for {name place} $htree_partitions {
+  set side [lindex [split $place _] 0]
+  dict set branch_points [string range $name end end] [list [dict get $htree_taps $place] [dict get $htree_legs $side]]
+}
+dict set branch_points centre [list $htree_centre $htree_bar]
+set branch_buffers {}
+set roots {}
+foreach branch $branches {
+  lassign [dict get $branch_points $branch] beside feed
+  set box [$beside getBBox]
+  set buffer [tree_buffer clock_branch_$branch [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {[$box yMin] - $row_height / 2}]] PLACED]
+  [$buffer findITerm A] connect $feed
+  dict set roots $branch [tree_net clock_branch_$branch $buffer {}]
+  dict set branch_buffers $branch $buffer
+}
+
+# branch trees
+# the tree builder starts from the clock port, so while it builds one branch
+# the port is moved to that branch's buffer and drives the branch's clock
+# pins alone; the tree's roots then go over to the branch buffer's net, and
+# the port returns to its place on the south edge
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+[$htree_root findITerm A] disconnect
+foreach branch $branches {
+  set box [[dict get $branch_buffers $branch] getBBox]
+  place_pin -pin_name clk_core -layer M5 -location [list \
+    [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [$box yMin]]]
+  foreach iterm [dict get $sinks $branch] {
+    $iterm connect $port_net
+  }
+  clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -root_buf BUFx12_ASAP7_75t_SL {*}$::env(CTS_ARGS)
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect [dict get $roots $branch]
   }
 }
-foreach iterm $partitions {
-  $iterm disconnect
-}
-puts "partition clock pins: [llength $partitions]"
-
-# spine branch
-# the tree builder clocks the spine's registers, clock gates and report queue
-# macros from the port, and its root is moved under the H-tree below
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L {*}$::env(CTS_ARGS)
-set spine_roots [$port_net getITerms]
-
-# H-tree geometry
-set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set centre_x [expr {$width / 2}]
-set centre_y [expr {$height / 2}]
-set slice_width [ord::dbu_to_microns [[$db findMaster dta_slice] getWidth]]
-set spine_west $slice_width
-set spine_east [expr {$width - $slice_width}]
-set leg_inset 3.0
-set tap_heights {}
-foreach iterm $partitions {
-  set box [$iterm getBBox]
-  lappend tap_heights [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set tap_south [tcl::mathfunc::min {*}$tap_heights]
-set tap_north [tcl::mathfunc::max {*}$tap_heights]
-if {abs(($tap_south + $tap_north) / 2 - $centre_y) > 0.3} {
-  error "partition clock pins at $tap_south and $tap_north um are not mirrored about the die centre"
-}
-
-# buffers of the tree
-# every buffer is centred on its point and fixed, and points are mirrored
-# about the spine centre and the die centre
-set tree_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
-set row_height [ord::microns_to_dbu 0.27]
-set site_width [ord::microns_to_dbu 0.054]
-proc tree_buffer {name x y} {
-  global block tree_buffer row_height site_width
-  set inst [odb::dbInst_create $block $tree_buffer $name]
-  set left [expr {round(([ord::microns_to_dbu $x] - [$tree_buffer getWidth] / 2.0) / $site_width) * $site_width}]
-  set row [expr {int([ord::microns_to_dbu $y] / $row_height)}]
-  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
-  $inst setLocation $left [expr {$row * $row_height}]
-  $inst setPlacementStatus FIRM
-  return $inst
-}
-proc tree_net {name driver loads} {
-  global block
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$driver findITerm Y] connect $net
-  foreach load $loads {
-    $load connect $net
-  }
-  return $net
-}
-
-set root [tree_buffer clock_root $centre_x 1.0]
-set trunk [tree_buffer clock_trunk $centre_x [expr {$centre_y / 2}]]
-set centre [tree_buffer clock_centre $centre_x $centre_y]
-set bar_west [tree_buffer clock_bar_west [expr {$spine_west + $leg_inset}] $centre_y]
-set bar_east [tree_buffer clock_bar_east [expr {$spine_east - $leg_inset}] $centre_y]
-foreach side {west east} x [list [expr {$spine_west + $leg_inset}] [expr {$spine_east - $leg_inset}]] {
-  set tap(${side}_south) [tree_buffer clock_tap_${side}_south $x $tap_south]
-  set tap(${side}_north) [tree_buffer clock_tap_${side}_north $x $tap_north]
-}
-
-# nets of the tree
-[$root findITerm A] connect $port_net
-foreach iterm $spine_roots {
-  $iterm disconnect
-}
-tree_net clock_trunk_south $root [list [$trunk findITerm A]]
-tree_net clock_trunk_north $trunk [list [$centre findITerm A]]
-tree_net clock_bar $centre [list [$bar_west findITerm A] [$bar_east findITerm A]]
-tree_net clock_leg_west $bar_west [list [$tap(west_south) findITerm A] [$tap(west_north) findITerm A]]
-tree_net clock_leg_east $bar_east [list [$tap(east_south) findITerm A] [$tap(east_north) findITerm A]]
-foreach iterm $partitions {
-  set box [$iterm getBBox]
-  set side [expr {[$box xMin] < [ord::microns_to_dbu $centre_x] ? "west" : "east"}]
-  set level [expr {[$box yMin] < [ord::microns_to_dbu $centre_y] ? "south" : "north"}]
-  tree_net clock_[[$iterm getInst] getName] $tap(${side}_$level) [list $iterm]
-}
-
-# the spine branch leaves the trunk at the clock pin, where the tree builder
-# took its source, so its own latency counts from there
-set branch [tree_buffer clock_spine_root $centre_x 1.6]
-[$branch findITerm A] connect $port_net
-set spine_net [tree_net clock_spine $branch $spine_roots]
+place_pin -pin_name clk_core -layer M5 -location [list $port_x $port_y]
+[$htree_root findITerm A] connect $port_net
 detailed_placement
 
 # timing of the tree
@@ -116,6 +96,58 @@ read_sdc constraints/dta.func.sdc
 read_sdc constraints/dta.func_scan.sdc
 estimate_parasitics -placement
 
+set tap_pins {}
+dict for {name place} $htree_partitions {
+  lappend tap_pins [get_pins $name/clk_core]
+}
+set tap_arrivals [lmap pin $tap_pins {get_property $pin arrival_max_rise}]
+set tap_slews [lmap pin $tap_pins {get_property $pin slew_max_rise}]
+puts "tap arrivals (late): [join [lmap value $tap_arrivals {format %.1f $value}] {, }] ps"
+puts "tap slews: [join [lmap value $tap_slews {format %.1f $value}] {, }] ps"
+puts "tap spread: [format %.1f [expr {[tcl::mathfunc::max {*}$tap_arrivals] - [tcl::mathfunc::min {*}$tap_arrivals]}]] ps"
+
+# partition latency from its timing view, midway between its early and late
+# clock tree path, at the slew that the taps give
+proc table_value {text type slew} {
+  set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\) \{\s*values\("([0-9.,]+)}]
+  if {![regexp $pattern $text -> template values]} {
+    error "the partition view gives no $type"
+  }
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([0-9.,]+)}]
+  if {![regexp $pattern $text -> index]} {
+    error "the partition view has no index for $template"
+  }
+  set index [split $index ,]
+  set values [split $values ,]
+  set i 1
+  while {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {
+    incr i
+  }
+  set x0 [lindex $index $i-1]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values $i-1]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+set view [open build/dta_slice/dta_slice.lib]
+set text [read $view]
+close $view
+set slew [expr {[tcl::mathop::+ {*}$tap_slews] / [llength $tap_slews]}]
+set inside [expr {([table_value $text min_clock_tree_path $slew] + [table_value $text max_clock_tree_path $slew]) / 2}]
+set target [expr {[tcl::mathop::+ {*}$tap_arrivals] / [llength $tap_arrivals] + $inside}]
+puts "partition registers: [format %.1f $inside] ps behind the tap, [format %.1f $target] ps on average"
+
+# branch balance
+# delay buffers go between each branch buffer and its tree until the branch's
+# mean register arrival is within half a buffer of the partitions'
+set branch_pins {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  dict lappend branch_pins [clock_branch [get_full_name $cell]] $pin
+}
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -123,62 +155,43 @@ proc mean_arrival {pins} {
   }
   expr {$sum / [llength $pins]}
 }
-set tap_pins [lmap iterm $partitions {get_pins [[$iterm getInst] getName]/clk_core}]
-set tap_arrivals [lmap pin $tap_pins {get_property $pin arrival_max_rise}]
-puts "tap arrivals (late): [join [lmap value $tap_arrivals {format %.1f $value}] {, }] ps"
-puts "tap spread: [format %.1f [expr {[tcl::mathfunc::max {*}$tap_arrivals] - [tcl::mathfunc::min {*}$tap_arrivals]}]] ps"
-
-# partition latency from its timing view, midway between its early and late
-# tree, at the sharpest clock edge that the view tabulates
-set view [open build/dta_slice/dta_slice.lib]
-set text [read $view]
-close $view
-set latency {}
-foreach type {min_clock_tree_path max_clock_tree_path} {
-  set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
-  if {![regexp $pattern $text -> value]} {
-    error "the partition view gives no $type"
+set delay_cell [$db findMaster BUFx4_ASAP7_75t_SL]
+foreach branch $branches {
+  set pins [dict get $branch_pins $branch]
+  set arrival [mean_arrival $pins]
+  puts "branch $branch: [format %.1f $arrival] ps on average before balance"
+  if {$arrival > $target} {
+    puts "branch $branch alone is later than the partitions' registers"
   }
-  lappend latency $value
-}
-set target [expr {[mean_arrival $tap_pins] + [tcl::mathop::+ {*}$latency] / 2}]
-puts "partition registers: [format %.1f $target] ps on average"
-
-# spine balance
-# delay buffers go between the branch and the spine's tree until the spine's
-# mean register arrival is within half a buffer of the partitions'
-set spine [mean_clock_arrival clk_core]
-puts "spine registers: [format %.1f $spine] ps on average before balance"
-if {$spine > $target} {
-  puts "the spine's tree alone is later than the partitions' registers"
-}
-set delay_cell [$db findMaster BUFx4_ASAP7_75t_L]
-set step 20.0
-set added 0
-while {$target - $spine > $step / 2} {
-  set before $spine
-  set delay [odb::dbInst_create $block $delay_cell clock_spine_delay$added]
-  lassign [$branch getLocation] x y
-  $delay setLocation $x [expr {$y + $row_height}]
-  $delay setPlacementStatus PLACED
-  set loads {}
-  foreach iterm [$spine_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+  set buffer [dict get $branch_buffers $branch]
+  set net [dict get $roots $branch]
+  set step 20.0
+  set added 0
+  while {$target - $arrival > $step / 2} {
+    set before $arrival
+    set delay [odb::dbInst_create $block $delay_cell clock_branch_${branch}_delay$added]
+    lassign [$buffer getLocation] x y
+    $delay setLocation $x [expr {$y - ($added + 1) * $row_height}]
+    $delay setPlacementStatus PLACED
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    [$delay findITerm A] connect $net
+    set net [tree_net clock_branch_${branch}_delayed$added $delay $loads]
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    set step [expr {max($arrival - $before, 1.0)}]
   }
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  [$delay findITerm A] connect $spine_net
-  set spine_net [tree_net clock_spine_delayed$added $delay $loads]
-  incr added
-  detailed_placement
-  estimate_parasitics -placement
-  set spine [mean_clock_arrival clk_core]
-  set step [expr {max($spine - $before, 1.0)}]
+  puts "branch $branch: [format %.1f $arrival] ps on average after $added delay buffers"
 }
-puts "spine registers: [format %.1f $spine] ps on average after $added delay buffers"
 
 # setup and hold repair
 estimate_parasitics -placement

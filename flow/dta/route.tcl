@@ -19,6 +19,6 @@ global_route -congestion_report_file $results/congestion.rpt -verbose
 repair_global_routes
 
 # detailed route
-detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+route_details $results/route_drc.rpt M7
 
 finish_routing

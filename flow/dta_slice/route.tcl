@@ -17,6 +17,6 @@ global_route -congestion_report_file $results/congestion.rpt -verbose
 repair_global_routes
 
 # detailed route
-detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
+route_details $results/route_drc.rpt M5
 
 finish_routing

@@ -13,6 +13,12 @@ read_sdc constraints/dta_slice.func.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/dta_slice_$role.spef
 
+# the timer reads the extracted wires only from a SPEF: straight after
+# extraction it gave the registers 248 to 301 ps of clock latency, and 348 to
+# 383 ps once the same parasitics were read back, as sign-off and flat timing
+# read them
+read_spef $results/dta_slice_$role.spef
+
 # the top derates the partition as one cell
 unset_timing_derate
 
