@@ -82,7 +82,7 @@ $(SLICE)/route.inputs: $(SLICE)/clock.odb flow/dta_slice/route.tcl flow/common/r
 $(SLICE)/route.odb: $(SLICE)/route.inputs
 	$(call layout,dta_slice,flow/dta_slice/route.tcl,route)
 
-$(SLICE)/final.inputs: $(SLICE)/route.odb flow/dta_slice/eco.tcl flow/common/eco_steps.tcl flow/common/fill.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+$(SLICE)/final.inputs: $(SLICE)/route.odb flow/dta_slice/eco.tcl flow/common/eco_steps.tcl flow/common/route_steps.tcl flow/common/fill.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
 	@$(stamp)
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/final.inputs
 	$(call layout,dta_slice,flow/dta_slice/eco.tcl,eco)
@@ -144,7 +144,7 @@ $(TOP)/stitch.inputs: $(TOP)/place.odb $(SLICE)/scan_chains.tsv flow/common/stit
 $(TOP)/stitch.odb $(TOP)/scan_chains.tsv &: $(TOP)/stitch.inputs
 	$(call layout,dta,flow/common/stitch.tcl,stitch)
 
-$(TOP)/clock.inputs: $(TOP)/stitch.odb flow/dta/clock.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
+$(TOP)/clock.inputs: $(TOP)/stitch.odb flow/dta/clock.tcl flow/dta/htree.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
 	@$(stamp)
 $(TOP)/clock.odb: $(TOP)/clock.inputs
 	$(call layout,dta,flow/dta/clock.tcl,clock)
@@ -154,7 +154,7 @@ $(TOP)/route.inputs: $(TOP)/clock.odb $(SLICE)/dta_slice_fast.lib flow/dta/route
 $(TOP)/route.odb: $(TOP)/route.inputs
 	$(call layout,dta,flow/dta/route.tcl,route)
 
-$(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.tcl flow/common/eco_steps.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
+$(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.tcl flow/common/eco_steps.tcl flow/common/route_steps.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
 	@$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.inputs
 	$(call layout,dta,flow/dta/eco.tcl,eco)
