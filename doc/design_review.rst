@@ -56,7 +56,7 @@ specification and the interface.
      - high
      - A hit that would overflow a count reports the entry as count-full
        and restarts it with the event.
-     - ``test=count_full``
+     - ``test=count_full`` and ``test=packet_full``
    * - R5. Ages wrap in 12 bits
      - At ``tick_shift`` = 0 with aging off, last-seen times of 0, 3,000,
        3,500 and 4,000 read as ages 104, 1,200, 700 and 200 at tick 4,200,

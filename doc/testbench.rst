@@ -16,7 +16,7 @@ Building and running
 
 ``make bench-build`` compiles the bench and the RTL with Verilator
 (``--binary --timing``) into ``build/tb/obj/dta_tb``, which takes about two
-minutes. ``make bench`` runs the twelve lines of ``tb/runs.txt`` one after
+minutes. ``make bench`` runs the thirteen lines of ``tb/runs.txt`` one after
 the other, adds ``+period_ns`` last on each line (0.909 ns unless
 ``BENCH_PERIOD_NS`` is set), writes each run's log to
 ``build/tb/NAME.log`` and prints one line per run with its time. A run
@@ -25,6 +25,12 @@ error, and its last line is ``BENCH PASS``. Every run has a watchdog on the
 core cycle count, and every wait for the design has its own limit, so a
 hang fails the run. Adding ``+verbose`` prints each report and the ready
 changes during reset.
+
+The sign-off command runs the first twelve lines, which the design
+description lists for it, and not ``test=packet_full``. The command takes
+twelve runs at most and allows them 40 s together, and its mutation check
+repeats them for every mutant, so the run that needs a million events is run
+only by ``make bench``.
 
 The register clock runs at 10 ns from a phase set by ``+seed``, so its edges
 fall at varying points of the core cycle. The three reset runs also start
@@ -62,6 +68,8 @@ Where each slice is fed by one input, the order of its events is known and
 the package's table model gives the exact outcome of each event, so every
 report is compared field by field with the model's. These runs set
 ``TICK_SHIFT`` to 20, so that the tick stays 0 and the model needs no time.
+``test=packet_full`` runs past 2^20 cycles instead, with ``TICK_SHIFT`` at
+12, and gives the model the tick of each event.
 
 Runs that know when each slice takes its events (``test=aging`` and the
 runs with the model) also check the exact ``last_seen`` of every report. The tick of an event is taken from the
@@ -77,8 +85,10 @@ Runs
 ----
 
 The times are those of one ``make bench`` on a lightly loaded machine, with
-the runs one after the other, 10.8 s in all. On a busy machine the twelve
-runs have taken up to 14 s.
+the runs one after the other, 10.8 s in all for the first twelve. On a busy
+machine the twelve runs have taken up to 14 s. ``test=packet_full`` took
+17.1 s in a later ``make bench`` pinned to one core, in which the other twelve
+took 9.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +122,26 @@ runs have taken up to 14 s.
        one in another slice. One count-full report each, no stall, and the
        model.
      - 0.5
+   * - ``test=packet_full``
+     - ``TICK_SHIFT`` = 12 and one flow of hits on each of inputs 0 to 2,
+       each in its own slice, with no event taken from 40 cycles before a
+       tick boundary to 8 after it. Flow 0 takes 1,048,575 events of 64 to
+       1,518 bytes, so that its packet count reaches 2^20 - 1 while its byte
+       count stays below 1.6 x 10^9, and in the next tick the event that
+       passes the limit. Flow 1 reaches 2^20 - 1 packets and 2^32 - 1 bytes
+       with one event, and flow 2 reaches 2^32 - 1 bytes at 2^20 - 2
+       packets. These two take the event that fills, the one that passes
+       and 100 more back to back, and flow 0 takes its 100 more once its
+       report is out. No
+       report before a limit is passed, then exactly one count-full report
+       per flow, with way 0, ``seq`` 0, the counts at the limit (1,048,575
+       packets for flows 0 and 1, 1,048,574 for flow 2), the ``last_seen``
+       of the event before (the previous tick for flow 0), and a time field
+       from 8 cycles before to 40 after the transfer of the event that
+       passed. After the flush each entry reports 101 packets and the bytes
+       of its last 101 events, so the restart held packets 1 and the
+       event's length. No stall, the statistics, and the model.
+     - 17.1
    * - ``test=aging``
      - ``TICK_SHIFT`` = 6 and every way of every set filled. For about
        1,100 ticks each input saturates its own slice with hits, after which a
@@ -171,6 +201,12 @@ runs have taken up to 14 s.
        accounted for.
      - 1.1
 
+The checks of ``test=packet_full`` were seen to fail once on a bad input:
+with the expected restart changed to 0 packets and 0 bytes, and the
+expected ``last_seen`` of flow 0 moved one tick later, the run failed with
+four errors (the three restarted entries and the count-full report of flow
+0), and it passed again once the change was reverted.
+
 Figures
 -------
 
@@ -220,6 +256,15 @@ low. The runs also print the figures below.
      - ``test=count_full``
      - packets in the count-full report
      - 16,386
+   * - ``packet_full_packets``
+     - ``test=packet_full``
+     - packets in the count-full report of flow 0
+     - 1,048,575
+   * - ``packet_full_report_cycles``
+     - ``test=packet_full``
+     - cycles from the transfer of the event that passed the packet limit
+       to its report at the output
+     - 17
    * - ``saturated_events_per_cycle``
      - ``test=aging``
      - events per cycle with each input on its own slice
@@ -329,12 +374,14 @@ The mutation check of ``dta_slice`` catches 27 of its 30 general mutants and
 Limits
 ------
 
-The packet count limit of a count-full restart (2^20 - 1 packets) is not
-reached. One flow takes at most one event per cycle, so the limit needs
-more than 1,048,575 cycles. At the bench's speed of about 50,000 cycles per
-second that is 20 s, half of the 40 s that the sign-off command allows the
-twelve runs together, and about twice as long in the builds of its mutation
-check. The byte limit is reached in ``test=count_full``.
+The packet count limit of a count-full restart (2^20 - 1 packets) is
+reached only in ``test=packet_full``, which the sign-off command does not
+run, so its coverage and mutation checks do not see the limit. One flow
+takes at most one event per cycle, so the limit needs more than 1,048,575
+cycles, and the run takes 1,069,906 cycles. The byte limit is reached in
+both ``test=count_full`` and ``test=packet_full``. The restarted counts are
+seen only through the flush report that follows, and each flow passes its
+limit once, since a second pass would need another million events.
 
 Exact ``last_seen`` is checked only where the bench knows when each slice
 takes its events, which excludes the runs with contention between inputs,

@@ -1462,6 +1462,195 @@ module dta_tb;
     check_statistics(1'b1, 1'b1, 1'b1);
   endtask
 
+  // one flow per input and slice, each filling its counts a different way.
+  // The inputs pause around every tick boundary, so that the tick of every
+  // event is known and the model can follow the time.
+  localparam int FULL_TICK_SHIFT = 12;
+  localparam longint FULL_PACKETS = 64'hFFFFF;
+  localparam longint FULL_BYTES = 64'hFFFFFFFF;
+  localparam int FULL_FLOWS = 3;
+  localparam int FULL_AFTER = 100;
+
+  // an event pushed here is taken within four cycles, so its transfer stays
+  // outside the bench's timing window around the tick boundary
+  function automatic bit full_window();
+    longint offset;
+    offset = (cycle - core_release_cycle) & ((longint'(1) << FULL_TICK_SHIFT) - 1);
+    return offset >= EVENT_TIME_EARLY && offset < (longint'(1) << FULL_TICK_SHIFT) - EVENT_TIME_LATE - 8;
+  endfunction
+
+  function automatic logic [11:0] full_tick();
+    return 12'((cycle - core_release_cycle) >> FULL_TICK_SHIFT);
+  endfunction
+
+  task automatic run_packet_full();
+    logic [103:0] keys [FULL_FLOWS];
+    longint bulk [FULL_FLOWS];
+    longint sent [FULL_FLOWS];
+    longint bytes [FULL_FLOWS];
+    longint full_bytes [FULL_FLOWS];
+    longint full_packets [FULL_FLOWS];
+    longint pass_count [FULL_FLOWS];
+    longint pass_cycle [FULL_FLOWS];
+    longint after_packets [FULL_FLOWS];
+    longint after_bytes [FULL_FLOWS];
+    logic [11:0] full_seen [FULL_FLOWS];
+    int offset [FULL_FLOWS];
+    int length;
+    int reach;
+    int found;
+    longint since;
+    report_t item;
+
+    cycle_limit = 1150000;
+    power_up(1'b0);
+    set_tick_shift(FULL_TICK_SHIFT);
+    cause_allowed = 4'b1100;
+    model_on = 1'b1;
+    last_seen_exact = 1'b1;
+
+    // flow 0 on slice 0 fills its packet count with lengths of at most 1,518
+    // bytes, flow 1 on slice 1 fills both counts with the same event, and
+    // flow 2 on slice 2 fills its byte count one packet short of the limit
+    bulk[0] = FULL_PACKETS;
+    bulk[1] = FULL_PACKETS - 1;
+    bulk[2] = FULL_PACKETS - 2;
+    for (int i = 0; i < FULL_FLOWS; i++) begin
+      keys[i] = fresh_key(i, -1);
+      sent[i] = 0;
+      bytes[i] = 0;
+      pass_cycle[i] = -1;
+    end
+
+    // bulk of every flow, one event per cycle on each input. Flows 1 and 2
+    // alternate 4,096 + d and 4,096 - d bytes, so that one more event of a
+    // computed length brings their byte counts exactly to all ones.
+    while (sent[0] < bulk[0] || sent[1] < bulk[1] || sent[2] < bulk[2]) begin
+      step();
+      model.tick = full_tick();
+      if (full_window())
+        for (int i = 0; i < FULL_FLOWS; i++)
+          if (sent[i] < bulk[i] && source[i].size() < 2) begin
+            if (i == 0)
+              length = $urandom_range(1518, 64);
+            else if (sent[i] % 2 == 0) begin
+              offset[i] = $urandom_range(2000);
+              length = 4096 + offset[i];
+            end else
+              length = 4096 - offset[i];
+            send(i, flow_event(keys[i], length));
+            sent[i]++;
+            bytes[i] += length;
+          end
+      for (int i = 0; i < FULL_FLOWS; i++)
+        if (tick_low.exists(keys[i]) && tick_low[keys[i]] != tick_high[keys[i]])
+          fail($sformatf("flow %0d: an event was taken too near a tick boundary", i));
+    end
+    wait_quiet(64);
+    if (reports_total != 0)
+      fail($sformatf("%0d reports before any count passed its limit", reports_total));
+    full_seen[0] = 12'(tick_low[keys[0]]);
+
+    // the limits, in the next tick. Flows 1 and 2 take the event that fills
+    // their counts, the event that passes the limit and the next ones back
+    // to back.
+    while (full_tick() == 12'(tick_low[keys[0]]) || !full_window())
+      step();
+    model.tick = full_tick();
+    full_seen[1] = full_tick();
+    full_seen[2] = full_tick();
+    full_packets[0] = FULL_PACKETS;
+    full_bytes[0] = bytes[0];
+    full_packets[1] = FULL_PACKETS;
+    full_packets[2] = FULL_PACKETS - 1;
+    for (int i = 1; i < FULL_FLOWS; i++) begin
+      reach = int'(FULL_BYTES - bytes[i]);
+      if (reach < 0 || reach > 262143)
+        fail($sformatf("flow %0d needs %0d bytes to fill its count", i, reach));
+      send(i, flow_event(keys[i], reach));
+      full_bytes[i] = FULL_BYTES;
+    end
+    for (int i = 0; i < FULL_FLOWS; i++) begin
+      length = $urandom_range(1518, 64);
+      send(i, flow_event(keys[i], length));
+      pass_count[i] = full_packets[i] + 1;
+      after_packets[i] = 1;
+      after_bytes[i] = length;
+    end
+    for (int i = 1; i < FULL_FLOWS; i++)
+      repeat (FULL_AFTER) begin
+        length = $urandom_range(1518, 64);
+        send(i, flow_event(keys[i], length));
+        after_packets[i]++;
+        after_bytes[i] += length;
+      end
+    while (!sources_empty() || ev_valid != '0 || cycle - last_activity < 64) begin
+      step();
+      for (int i = 0; i < FULL_FLOWS; i++)
+        if (pass_cycle[i] < 0 && accepted[i] >= pass_count[i])
+          pass_cycle[i] = cycle;
+    end
+    for (int i = 0; i < FULL_FLOWS; i++)
+      if (tick_low[keys[i]] != tick_high[keys[i]] || 12'(tick_low[keys[i]]) != full_seen[1])
+        fail($sformatf("flow %0d: the events at the limits spread over two ticks", i));
+
+    // flow 0 counts again once its report is out
+    while (!full_window())
+      step();
+    model.tick = full_tick();
+    repeat (FULL_AFTER) begin
+      length = $urandom_range(1518, 64);
+      send(0, flow_event(keys[0], length));
+      after_packets[0]++;
+      after_bytes[0] += length;
+    end
+    wait_quiet(64);
+    for (int i = 0; i < FULL_FLOWS; i++)
+      if (stalls[i] != 0)
+        fail($sformatf("input %0d stalled %0d cycles with one flow of hits", i, stalls[i]));
+
+    flush_all();
+    check_model_done();
+    check_conservation();
+    check_statistics(1'b1, 1'b1, 1'b1);
+
+    // the count-full report of each flow and the restarted entry
+    for (int i = 0; i < FULL_FLOWS; i++) begin
+      found = 0;
+      foreach (report_log[n]) begin
+        item = report_log[n];
+        if (item.key_word[103:0] != keys[i])
+          continue;
+        found++;
+        if (found == 1) begin
+          since = pass_cycle[i] - core_release_cycle;
+          if (item.cause != CAUSE_COUNT_FULL || item.packets != 20'(full_packets[i])
+              || item.bytes != 32'(full_bytes[i]) || item.last_seen != full_seen[i]
+              || item.way != 0 || item.seq != 0)
+            fail($sformatf("flow %0d count-full report: cause %0d packets %0d bytes %0d last_seen %0d way %0d seq %0d, expected cause 3 packets %0d bytes %0d last_seen %0d way 0 seq 0",
+                           i, item.cause, item.packets, item.bytes, item.last_seen, item.way, item.seq,
+                           full_packets[i], full_bytes[i], full_seen[i]));
+          if (pass_cycle[i] < 0 || report_cycle_log[n] <= pass_cycle[i]
+              || longint'(item.stamp) < since - EVENT_TIME_EARLY || longint'(item.stamp) > since + EVENT_TIME_LATE)
+            fail($sformatf("flow %0d count-full report at cycle %0d with time %0d, the event that passed the limit was taken at cycle %0d, time %0d",
+                           i, report_cycle_log[n], item.stamp, pass_cycle[i], since));
+          if (i == 0) begin
+            $display("FIGURE packet_full_packets %0d", item.packets);
+            $display("FIGURE packet_full_report_cycles %0d", report_cycle_log[n] - pass_cycle[i]);
+          end
+        end else if (found == 2) begin
+          if (item.cause != CAUSE_FLUSH || item.packets != 20'(after_packets[i]) || item.bytes != 32'(after_bytes[i])
+              || item.last_seen != 12'(tick_low[keys[i]]))
+            fail($sformatf("flow %0d after the restart: cause %0d packets %0d bytes %0d last_seen %0d, expected cause 2 packets %0d bytes %0d last_seen %0d",
+                           i, item.cause, item.packets, item.bytes, item.last_seen, after_packets[i],
+                           after_bytes[i], tick_low[keys[i]] & 4095));
+        end
+      end
+      if (found != 2)
+        fail($sformatf("flow %0d has %0d reports, expected a count-full and a flush report", i, found));
+    end
+  endtask
+
   // events go a quarter of a tick past the boundary, so that the tick in
   // which the slice takes them is known
   task automatic wait_tick(int tick);
@@ -2588,6 +2777,7 @@ module dta_tb;
       "lone_input": run_lone_input();
       "same_set": run_same_set();
       "count_full": run_count_full();
+      "packet_full": run_packet_full();
       "aging": run_aging();
       "flush_aging": run_flush_aging();
       "backpressure": run_backpressure();
