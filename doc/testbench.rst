@@ -30,7 +30,7 @@ The sign-off command runs the first twelve lines, which the design
 description lists for it, and not ``test=packet_full``. The command takes
 twelve runs at most and allows them 40 s together, and its mutation check
 repeats them for every mutant, so the run that needs a million events is run
-only by ``make bench``.
+only by ``make bench``, which the test command runs as its step ``bench``.
 
 The register clock runs at 10 ns from a phase set by ``+seed``, so its edges
 fall at varying points of the core cycle. The three reset runs also start
