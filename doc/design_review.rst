@@ -7,7 +7,9 @@ a failing case. Findings R1 to R10 come from that review and S1 to S5 from a
 second review of the corrected plan. Findings V1 to V5 come from a review of
 the change to five ways, the fifth-way column, the 32 um gap and the 4-entry
 landing buffers, by a reviewer who had only the requirements, the
-specification and the interface.
+specification and the interface. Findings C1 to C7 come from a review of the
+branch clock architecture by a reviewer who had only the requirements and the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +212,127 @@ specification and the interface.
        macro grid (Specification, Power).
      - the placement check of unconnected supplies, and the grid and macros
        checks of sign-off
+   * - C1. Boundary paths with one end on the centre branch
+     - By the branch table every spine register outside the transport and
+       landing groups is on the centre branch. That includes the
+       ``rpt_credit`` register of the merge, the spine register that takes
+       ``ev_credit``, the configuration stage, the statistics capture and
+       the spine's reset stage, all of which face a partition pin. Such a
+       path shares only the trunk with its partner, about 90 ps, so about
+       260 ps on each side is separate and costs 26 ps in setup and in hold,
+       not 20 ps. The centre branch is also balanced to the mean of the four
+       taps, so up to the 20 ps tap spread adds. ``rpt_credit`` to
+       ``u_slice3`` runs only across the north end of the spine and fails
+       hold at the fast corner without padding.
+     - medium
+     - Give each slice its own copy of these registers on the branch of that
+       slice, and list them in the branch table (Specification, Clocking).
+     - flat timing at the slow and fast corners, setup and hold of the
+       credit, configuration, statistics and reset paths at the partition
+       pins
+   * - C2. Partition branches reach across the whole spine
+     - The landing buffers stand at the north end, so the branch of
+       ``u_slice0`` or ``u_slice1`` runs about 280 um north from its tap,
+       and a north slice's branch runs about 200 um south to its first event
+       stage. At the H-tree's own rate of 150 ps for 340 um, the branch
+       buffer and the run to the landing buffers take about 150 ps. The
+       landing buffers' clock gates and two buffer levels below them (1,036
+       flops per slice) take about 90 ps more, so the branch arrives about
+       40 ps after its target of tap plus 200 ps with no delay buffer at
+       all. The tree builder delays the report stage at the slice's pins to
+       match, and the report pins of the south slices lose those 40 ps in
+       hold (about 20 ps at the fast corner).
+     - medium
+     - Hang only the registers at the partition's pins on its branch: the
+       second event stage, the first report stage and the registers of C1.
+       The first event stage, the second report stage and the landing
+       buffers move to the centre branch. Each partition branch then ends
+       within about 100 um of its tap along the partition edge. A clock gate
+       drives registers of one branch only.
+     - the clock script on the flat design (latency range of each branch
+       and its offset from tap arrival plus partition latency), and flat
+       timing at the fast corner, hold at the report pins of ``u_slice0``
+       and ``u_slice1``
+   * - C3. Spine paths between branches pay more variation than before
+     - On the single spine branch the crossbar and the transport stages
+       shared their tree down to its last levels, and an event bus paid 5% of
+       350 + 350 ps, 35 ps, only at the partition pins. Now the crossbar and
+       the first event stage share only the trunk, and that hop costs 26 ps,
+       so the bus pays 26 + 20 ps over two hops. The common part at the
+       pins is the H-tree, about 150 ps by the plan's target table, where
+       the plan credits about 200 ps. A south slice's event stages stand beside
+       the crossbar, and with delays at about half at the fast corner such a
+       hop has about 25 ps of data delay against 13 ps of variation and 8 ps
+       of hold uncertainty before any branch offset. It fails hold on every
+       bit of the bus.
+     - low
+     - None in the clock plan, since every bus must change branch once in
+       each direction. Hold repair pads these hops at the fast corner, and
+       the delay cells count against the 8% hold buffer limit. With the fix
+       of C2 the change of branch lies between the two transport stages.
+     - flat timing at the fast corner, hold of the crossbar to transport and
+       transport to transport paths, and the cell area script (hold buffers)
+   * - C4. Scan hops between branches
+     - Only the top's four chains cross branches, because each partition
+       chain runs from a top port through one slice and back. They are
+       stitched by placement, and the transport stages and landing buffers
+       lie among centre registers, so a chain can change branch at any
+       neighbouring pair of flops. Such a hop has only a clock-to-output
+       delay and a short wire, about 20 ps at the fast corner, against 13 ps
+       of variation and 8 ps of hold uncertainty, and fails hold in shift
+       mode. Lockup latches are planned only where ``clk_reg`` flops join a
+       ``clk_core`` chain.
+     - low
+     - Stitch each of the top's chains in branch order, so that it changes
+       branch at most four times, and let hold repair in shift mode pad
+       those hops.
+     - flat timing in shift mode at the fast corner, hold of the scan paths,
+       and the scan shift simulation
+   * - C5. Branch balance holds at one corner only
+     - The delay buffers set each branch within half a buffer of its target
+       at the corner where the clock stage runs. At the other corner the
+       offset moves by the difference in speed-up between the delay buffers
+       and what they stand in for, the partition's own tree for a partition
+       branch and also two SLVT ``BUFx16f`` of the H-tree for the centre
+       branch. A 150 ps chain whose cells gain 10% more from slow to fast
+       than the partition's clock buffers leaves 15 ps at the fast corner.
+       The hop from the slice's report output register to the first report
+       stage has about 30 ps of data delay there against 10 ps of variation
+       and 8 ps of hold uncertainty, and fails hold.
+     - low
+     - Build each chain from the cell type and threshold voltage of the tree
+       it stands in for, state the corner at which the balance is set, and
+       report each branch's offset at both corners.
+     - the clock script on the flat design at the slow and fast corners, and
+       flat timing at the fast corner, boundary hold
+   * - C6. Branch balance is a snapshot of the partition view
+     - The delay buffers are sized from the view's clock latency when the
+       top's clock stage runs. If the slice is rebuilt or changed by an ECO
+       later, for example with another skew bound for the tree builder, a
+       latency change of 30 ps leaves all five branches 30 ps off. It then
+       appears at every boundary and in the skew across the hierarchy. A new
+       outline moves the taps and changes the runs of C2 in the same way.
+     - low
+     - Make the top's clock stage depend on the slice's timing view, so that
+       a change to the view rebuilds the branches, and have the clock script
+       fail when a branch is more than half a buffer from the current view's
+       latency.
+     - the clock script on the flat design after each rebuild or ECO of the
+       slice
+   * - C7. Input port hold counts only the skew among port registers
+     - The event port registers are on the centre branch, whose clock runs
+       from the south pin to the die centre and back, about 350 ps. The
+       input's reference is a fixed time with no clock path, so none of that
+       path is common. At the slow corner, where hold is also checked, 5% of
+       it (17.5 ps) adds to the 8 ps hold uncertainty, and a pin with only a
+       buffer before its register fails hold. If the mean arrival is taken
+       at the slow corner and applied at the fast one, where the registers
+       clock at about half of it, the 0 ps minimum output delay of the
+       report output fails hold by more than 100 ps.
+     - low
+     - The reference is the mean arrival at the port registers in the
+       corner under analysis, and hold repair at the ports covers 5% of
+       their insertion delay as well as their skew (Specification, Port
+       budgets).
+     - flat timing at the slow and fast corners, hold at the event inputs
+       and the report output, and the port budget check of sign-off
