@@ -92,18 +92,29 @@ $(SLICE)/final.gds: $(SLICE)/final.def scripts/stream_gds.py
 	$(TIME) $(RUN) klayout -zz -r scripts/stream_gds.py -rd def=$< -rd out=$@ \
 		-rd lefs="$(SLICE_LEFS)" > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
 
-# hand-off views of the routed partition, one corner a session
-$(SLICE)/views_%.inputs: $(SLICE)/final.odb flow/dta_slice/views.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+# hand-off views of the routed partition: the timing views one corner a
+# session, then each mode's constraints on the slow corner's wires
+$(SLICE)/views_%.inputs: $(SLICE)/final.odb flow/dta_slice/views.tcl flow/common/views.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
 	@$(stamp)
-$(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_slow.spef $(SLICE)/dta_slice.sdc &: $(SLICE)/views_slow.inputs
+$(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_slow.spef &: $(SLICE)/views_slow.inputs
 	CORNER=SS $(call layout,dta_slice,flow/dta_slice/views.tcl,views_slow)
 $(SLICE)/dta_slice_fast.lib $(SLICE)/dta_slice_fast.spef &: $(SLICE)/views_fast.inputs
 	CORNER=FF $(call layout,dta_slice,flow/dta_slice/views.tcl,views_fast)
 $(SLICE)/dta_slice_typical.lib $(SLICE)/dta_slice_typical.spef &: $(SLICE)/views_typical.inputs
 	CORNER=TT $(call layout,dta_slice,flow/dta_slice/views.tcl,views_typical)
+$(SLICE)/sdc_func.inputs $(SLICE)/sdc_shift.inputs: $(SLICE)/sdc_%.inputs: $(SLICE)/final.odb $(SLICE)/dta_slice_slow.spef flow/dta_slice/views.tcl flow/common/views.tcl \
+		$(SLICE_SETUP) constraints/dta_slice.%.sdc constraints/dta_slice.common.sdc FORCE
+	@$(stamp)
+$(SLICE)/dta_slice_func.sdc $(SLICE)/dta_slice_shift.sdc: $(SLICE)/dta_slice_%.sdc: $(SLICE)/sdc_%.inputs
+	MODE=$* $(call layout,dta_slice,flow/dta_slice/views.tcl,sdc_$*)
+
+# the hand-off database, a copy of the final one
+$(SLICE)/dta_slice.odb: $(SLICE)/final.odb
+	cp $< $@
+
 SLICE_VIEWS := $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_typical.lib $(SLICE)/dta_slice_fast.lib \
-	$(SLICE)/dta_slice_slow.spef $(SLICE)/dta_slice_typical.spef $(SLICE)/dta_slice_fast.spef $(SLICE)/dta_slice.sdc \
-	$(SLICE)/final.v $(SLICE)/final.gds
+	$(SLICE)/dta_slice_slow.spef $(SLICE)/dta_slice_typical.spef $(SLICE)/dta_slice_fast.spef \
+	$(SLICE)/dta_slice_func.sdc $(SLICE)/dta_slice_shift.sdc $(SLICE)/final.v $(SLICE)/final.gds $(SLICE)/dta_slice.odb
 
 TOP := build/dta
 TOP_RTL = $(wildcard rtl/*_pkg.sv) $(filter-out rtl/dta_slice.sv $(wildcard rtl/slice_*.sv),$(wildcard rtl/*.sv))
@@ -163,6 +174,32 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.inputs
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds scripts/stream_gds.py
 	$(TIME) $(RUN) klayout -zz -r scripts/stream_gds.py -rd def=$< -rd out=$@ -rd lefs="$(TOP_LEFS)" \
 		-rd blocks=$(SLICE)/final.gds > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+# hand-off views of the routed top, as for the partition; each corner's
+# session times the partitions by their view of that corner
+TOP_VIEW_INPUTS := $(TOP)/final.odb $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_typical.lib $(SLICE)/dta_slice_fast.lib \
+	flow/dta/views.tcl flow/common/views.tcl $(TOP_SETUP)
+$(TOP)/views_%.inputs: $(TOP_VIEW_INPUTS) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
+	@$(stamp)
+$(TOP)/dta.lef $(TOP)/dta.lib $(TOP)/dta_slow.spef &: $(TOP)/views_slow.inputs
+	CORNER=SS $(call layout,dta,flow/dta/views.tcl,views_slow)
+$(TOP)/dta_fast.lib $(TOP)/dta_fast.spef &: $(TOP)/views_fast.inputs
+	CORNER=FF $(call layout,dta,flow/dta/views.tcl,views_fast)
+$(TOP)/dta_typical.lib $(TOP)/dta_typical.spef &: $(TOP)/views_typical.inputs
+	CORNER=TT $(call layout,dta,flow/dta/views.tcl,views_typical)
+$(TOP)/sdc_func.inputs: $(TOP_VIEW_INPUTS) $(TOP)/dta_slow.spef $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
+	@$(stamp)
+$(TOP)/sdc_shift.inputs: $(TOP_VIEW_INPUTS) $(TOP)/dta_slow.spef constraints/dta.shift.sdc constraints/dta.common.sdc FORCE
+	@$(stamp)
+$(TOP)/dta_func.sdc $(TOP)/dta_shift.sdc: $(TOP)/dta_%.sdc: $(TOP)/sdc_%.inputs
+	MODE=$* $(call layout,dta,flow/dta/views.tcl,sdc_$*)
+
+$(TOP)/dta.odb: $(TOP)/final.odb
+	cp $< $@
+
+TOP_VIEWS := $(TOP)/dta.lef $(TOP)/dta.lib $(TOP)/dta_typical.lib $(TOP)/dta_fast.lib \
+	$(TOP)/dta_slow.spef $(TOP)/dta_typical.spef $(TOP)/dta_fast.spef \
+	$(TOP)/dta_func.sdc $(TOP)/dta_shift.sdc $(TOP)/final.v $(TOP)/final.gds $(TOP)/dta.odb
 
 # placement checks for ci: unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies all fail
