@@ -3,6 +3,9 @@ include tools/flow.mk
 -include tb/bench.mk
 include scripts/checks.mk
 
+# both levels to their hand-off views and databases
+.DEFAULT_GOAL := views
+
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-stitch slice-clock slice-route
 .PHONY: slice-final slice-gds slice-views
 slice-synth: $(SLICE)/synth.v
@@ -18,6 +21,7 @@ slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-stitch top-clock top-route top-final top-gds
+.PHONY: top-views
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
@@ -28,11 +32,12 @@ top-clock: $(TOP)/clock.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
+top-views: $(TOP_VIEWS)
 
-# every level to its stream, and the partition's hand-off views
+# every level to its stream, and the hand-off views and databases of both
 .PHONY: signoff-layout views
 signoff-layout: $(SLICE)/final.gds $(TOP)/final.gds
-views: $(SLICE_VIEWS)
+views: $(SLICE_VIEWS) $(TOP_VIEWS)
 
 .PHONY: ci-flow equivalence equivalence-slice equivalence-top
 ci-flow: $(SLICE)/place.checked
