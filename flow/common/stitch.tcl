@@ -128,18 +128,29 @@ foreach unit $units {
 set flops [expr {[llength [join $core_units]] + [llength [join $reg_units]]}]
 puts "scan registers: $flops, [llength [join $reg_units]] on clk_reg"
 
-# order by location
-# bands of 10 um from north to south, walked east and west in turn, are cut
-# into chains of equal length, so each chain covers a compact strip.
+# order by clock branch and location
+# where a level hangs its registers on several clock branches, each branch's
+# registers follow one another, since a chain that hops between branches at
+# every register needs hold cells at each hop (7,576 of them at the top).
+# Within a branch, bands of 10 um from north to south, walked east and west
+# in turn, are cut into chains of equal length, so each chain covers a
+# compact strip.
 set band [ord::microns_to_dbu 10.0]
 set height [[$block getDieArea] yMax]
+set branch_order {}
 set keyed {}
 foreach unit $core_units {
+  set branch [expr {[llength [info procs clock_branch]] ? [clock_branch [[lindex $unit 0] getName]] : 0}]
+  if {$branch ni $branch_order} {
+    lappend branch_order $branch
+  }
   lassign [[lindex $unit 0] getLocation] x y
   set row [expr {($height - $y) / $band}]
-  lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+  lappend keyed [list [lsearch $branch_order $branch] $row [expr {$row % 2 ? -$x : $x}] $unit]
 }
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+  lindex $item 3
+}]
 
 # clk_reg registers lead the first chain, whose clk_core part then starts
 # behind a lockup latch. The latch is open while clk_reg is low, so a bit

@@ -15,15 +15,6 @@ set port_net [[$block findBTerm clk_core] getNet]
 # the die centre, so that a path across a partition boundary shares the trunk,
 # bar and leg with its partner register and only the two branches below the
 # tap differ
-proc clock_branch {name} {
-  if {[regexp {^u_(ev|rpt)_transport([0-3])[.]} $name -> link slice]} {
-    return $slice
-  }
-  if {[regexp {^g_landing\\?\[([0-3])\\?\]} $name -> slice]} {
-    return $slice
-  }
-  return centre
-}
 set branches {0 1 2 3 centre}
 set sinks {}
 foreach iterm [$port_net getITerms] {
@@ -59,7 +50,7 @@ foreach branch $branches {
   set buffer [tree_buffer clock_branch_$branch [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {[$box yMin] - $row_height / 2}]] PLACED]
   [$buffer findITerm A] connect $feed
-  dict set roots $branch [tree_net clock_branch_$branch $buffer {}]
+  dict set roots $branch [tree_net clock_spine_$branch $buffer {}]
   dict set branch_buffers $branch $buffer
 }
 
@@ -79,8 +70,8 @@ foreach branch $branches {
   foreach iterm [dict get $sinks $branch] {
     $iterm connect $port_net
   }
-  clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-    -root_buf BUFx12_ASAP7_75t_SL {*}$::env(CTS_ARGS)
+  clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L {*}$::env(CTS_ARGS)
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect [dict get $roots $branch]
@@ -134,12 +125,21 @@ set text [read $view]
 close $view
 set slew [expr {[tcl::mathop::+ {*}$tap_slews] / [llength $tap_slews]}]
 set inside [expr {([table_value $text min_clock_tree_path $slew] + [table_value $text max_clock_tree_path $slew]) / 2}]
-set target [expr {[tcl::mathop::+ {*}$tap_arrivals] / [llength $tap_arrivals] + $inside}]
-puts "partition registers: [format %.1f $inside] ps behind the tap, [format %.1f $target] ps on average"
+set tap_mean [expr {[tcl::mathop::+ {*}$tap_arrivals] / [llength $tap_arrivals]}]
+set target [expr {$tap_mean + $inside}]
+# the branches' latest registers came 18 ps later once routed than on the
+# placement's estimate, so the ceiling keeps 20 ps for it
+set ceiling [expr {$tap_mean + [table_value $text max_clock_tree_path $slew] - 20.0}]
+puts "partition registers: [format %.1f $inside] ps behind the tap, [format %.1f $target] ps on average,\
+  [format %.1f $ceiling] ps at the latest"
 
 # branch balance
-# delay buffers go between each branch buffer and its tree until the branch's
-# mean register arrival is within half a buffer of the partitions'
+# delay buffers go between each branch buffer and its tree until the mean
+# register arrival of the branch, midway between early and late, is within
+# half a buffer of the partitions', or until one more would take its latest
+# register past the ceiling. Balanced to the mean alone, the first branches
+# put a landing register 36 ps past the mean in flat timing, 606.5 ps from
+# the pin against the 595 ps limit.
 set branch_pins {}
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
@@ -148,6 +148,11 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
   }
   dict lappend branch_pins [clock_branch [get_full_name $cell]] $pin
 }
+proc latest_arrival {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+  }]
+}
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -155,7 +160,11 @@ proc mean_arrival {pins} {
   }
   expr {$sum / [llength $pins]}
 }
-set delay_cell [$db findMaster BUFx4_ASAP7_75t_SL]
+# the branches stand in for the partitions' own LVT trees, so their trees and
+# delay buffers are LVT too and follow them from corner to corner. With SLVT
+# delay buffers the central branch, balanced at the slow corner, came late at
+# the fast one, and the event inputs missed hold by 12.9 ps in flat timing.
+set delay_cell [$db findMaster BUFx4_ASAP7_75t_L]
 foreach branch $branches {
   set pins [dict get $branch_pins $branch]
   set arrival [mean_arrival $pins]
@@ -167,7 +176,7 @@ foreach branch $branches {
   set net [dict get $roots $branch]
   set step 20.0
   set added 0
-  while {$target - $arrival > $step / 2} {
+  while {$target - $arrival > $step / 2 && [latest_arrival $pins] + $step <= $ceiling} {
     set before $arrival
     set delay [odb::dbInst_create $block $delay_cell clock_branch_${branch}_delay$added]
     lassign [$buffer getLocation] x y
@@ -183,14 +192,15 @@ foreach branch $branches {
       $iterm disconnect
     }
     [$delay findITerm A] connect $net
-    set net [tree_net clock_branch_${branch}_delayed$added $delay $loads]
+    set net [tree_net clock_spine_${branch}_delayed$added $delay $loads]
     incr added
     detailed_placement
     estimate_parasitics -placement
     set arrival [mean_arrival $pins]
     set step [expr {max($arrival - $before, 1.0)}]
   }
-  puts "branch $branch: [format %.1f $arrival] ps on average after $added delay buffers"
+  puts "branch $branch: [format %.1f $arrival] ps on average, [format %.1f [latest_arrival $pins]] ps at the\
+    latest, after $added delay buffers"
 }
 
 # setup and hold repair

@@ -8,3 +8,16 @@ foreach name $corners {
 
 set results $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
+
+# clock branch of a spine register: the transport and landing registers that
+# serve one partition hang on that partition's branch, all else on the
+# central one (specification, Clocking)
+proc clock_branch {name} {
+  if {[regexp {^u_(ev|rpt)_transport([0-3])[.]} $name -> link slice]} {
+    return $slice
+  }
+  if {[regexp {^g_landing\\?\[([0-3])\\?\]} $name -> slice]} {
+    return $slice
+  }
+  return centre
+}
