@@ -24,7 +24,7 @@ require = for file in $(1); do [ -e "$$file" ] || { echo "FAIL cannot run: $$fil
 CHECK_TARGETS := check-flat-timing check-boundary-hold check-clock check-hold-buffers check-slvt check-ir \
 	check-utilization check-latency check-scan check-xprop
 
-.PHONY: checks check-faults $(CHECK_TARGETS)
+.PHONY: checks check-faults flat-budgets $(CHECK_TARGETS)
 
 checks:
 	@mkdir -p $(CHECKS)
@@ -56,6 +56,9 @@ check-boundary-hold: $(FLAT_SESSIONS)
 
 check-clock: $(CHECKS)/flat/func_SS.txt $(CHECKS)/flat/func_FF.txt
 	python3 scripts/check_flat.py clock $(CHECKS)/flat
+
+# the spine's share of each partition port, measured for the next budgets
+flat-budgets: $(CHECKS)/flat/budgets_SS.txt $(CHECKS)/flat/budgets_FF.txt
 
 # cell counts of the final databases
 check-hold-buffers:
