@@ -1,0 +1,236 @@
+Partition budgets
+=================
+
+The slice's port budgets were measured in flat timing of both levels, so that
+they can be set from the spine's real delays rather than from the 600 ps
+estimate. The layouts are those of the sign-off timing run kept in
+``/var/cache/so1``. The top came from the flow of commit ``724d603`` and the
+slice from the flow of commit ``8753de0`` (the parent of ``f625cd6``). Both
+corners were timed in function mode, with the constraints and derates of
+the top and the extracted parasitics of every slice copy, by
+``make flat-budgets SIGNOFF_OUT=/var/cache/so1``. Each session took about
+15 seconds on one thread.
+
+Method
+------
+
+Every figure counts from the mean clock arrival of the copy's registers at
+that corner, midway between early and late, as the specification defines it
+(Clocking, Port budgets). The memories are left out of the mean. The four
+means are 555.2 to 559.4 ps at SS and 356.9 to 361.0 ps at FF, over 5,097
+registers in each copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Input pins
+     - Output pins
+   * - late
+     - largest arrival less the mean
+     - mean + period - setup uncertainty - smallest required time
+   * - early
+     - smallest arrival less the mean
+     - mean + hold uncertainty - largest hold required time
+
+The required time at a pin is its arrival plus its setup slack, or its
+arrival less its hold slack, taken for each edge. The output figures are in
+the terms of ``set_output_delay``. With an output delay of ``-max D`` the
+slice's setup check requires the data at the pin by mean + period -
+uncertainty - D, and with ``-min D`` its hold check requires the data no
+earlier than mean + uncertainty - D. Solving each for D gives the spine's
+share. An early output figure is therefore negative when the spine needs the
+data later than the hold edge, and the early budget must not exceed it.
+
+A partition pin takes the arrival of the cell that drives its net. An input
+figure thus ends at the spine's last driver, and an output figure counts the
+whole wire up to the spine register as the spine's. The interfaces are the
+port groups of the slice's function mode constraints. Both ``slice_id`` pins
+are tied off in the top, carry no timing and are left out of the control
+group. The scan ports are idle in this mode but are timed, so they are
+listed too.
+
+Measured figures
+----------------
+
+Each figure is the worst over the four copies and both corners, with the copy
+and corner where it occurs. The slack is the worst flat slack of any path
+through the group. The late figures all occur at SS and the early ones at FF,
+except the early figure of the report link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Late (ps)
+     - Early (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - event link, ``ev_valid``, ``ev_data``
+     - 364.6 (``u_slice2`` SS)
+     - 32.4 (``u_slice0`` FF)
+     - 319.4 (``u_slice2`` SS)
+     - 64.9 (``u_slice0`` FF)
+   * - event credit, ``ev_credit``
+     - 247.4 (``u_slice3`` SS)
+     - 47.1 (``u_slice1`` FF)
+     - 431.0 (``u_slice3`` SS)
+     - 81.9 (``u_slice1`` FF)
+   * - report link, ``rpt_valid``, ``rpt_data``
+     - 551.0 (``u_slice3`` SS)
+     - -22.4 (``u_slice3`` SS)
+     - 70.3 (``u_slice3`` SS)
+     - 33.6 (``u_slice3`` FF)
+   * - report credit, ``rpt_credit``
+     - 285.0 (``u_slice1`` SS)
+     - 22.1 (``u_slice3`` FF)
+     - 367.0 (``u_slice1`` SS)
+     - 75.7 (``u_slice3`` FF)
+   * - control, ``rst_core_n``, ``cfg_*``
+     - 548.2 (``u_slice1`` SS)
+     - 24.0 (``u_slice3`` FF)
+     - 127.1 (``u_slice0`` SS)
+     - 74.4 (``u_slice3`` FF)
+   * - statistics, ``st_*``
+     - 375.9 (``u_slice1`` SS)
+     - 28.5 (``u_slice2`` FF)
+     - 281.0 (``u_slice1`` SS)
+     - 62.2 (``u_slice2`` FF)
+   * - scan input, ``scan_in``
+     - 602.8 (``u_slice1`` SS)
+     - 11.2 (``u_slice2`` FF)
+     - 49.8 (``u_slice1`` SS)
+     - 55.0 (``u_slice2`` FF)
+   * - scan output, ``scan_out``
+     - 639.1 (``u_slice0`` SS)
+     - 24.7 (``u_slice3`` FF)
+     - 16.6 (``u_slice1`` SS)
+     - 74.6 (``u_slice3`` FF)
+
+Against the present budgets of 600 ps late and 0 early, the spine keeps 49 to
+353 ps on the late side of every functional interface. The report link is
+the exception on the early side. The clock of its spine registers arrives
+later than the slice's mean, so the spine needs the data 22.4 ps later than a
+budget of 0 allows. The slice's own hold check does not cover this, although the flat
+hold slack is still 33.6 ps. The scan output takes 39 ps more than its
+budget, and the scan input 3 ps more, because both include the top's 364 ps
+scan port budget.
+
+The slowest interfaces are the report link of the north slices and the
+control inputs of the south slices, whose configuration registers stand at
+the north end of the spine. The worst report path runs from
+``u_slice2/u_report.rpt_data[162]`` through nine spine buffers to
+``u_rpt_transport2.first_data[162]``.
+
+Three figures were checked by hand against ``report_checks`` through one pin
+at SS::
+
+    input  u_slice2/ev_data[23] rise: 919.76 ^ load_slew20862/Y, mean 555.20
+           late = 919.76 - 555.20 = 364.56
+    output u_slice2/rpt_data[162] rise: 812.04 ^ u_slice2/hold5438/Y, slack 82.32
+           late = 555.20 + 909 - 27 - (812.04 + 82.32) = 542.84
+    output u_slice3/rpt_data[248] fall: 689.23 v u_slice3/_15940_/Y, slack 101.92
+           early = 556.94 + 8 - (689.23 - 101.92) = -22.37
+
+Each agrees with the script's figure to 0.01 ps.
+
+Proposed budgets
+----------------
+
+Each late budget is the measured late figure plus a margin of 30 ps, rounded
+up to 5 ps. Each early budget is the measured early figure less 30 ps,
+rounded down to 5 ps, and at most 0. The margin is the skew bound that the
+tree builder holds at both levels. A rebuilt tree can move a spine register
+by that much against the copy's mean, and the spine's share moves with it.
+The slice gets the rest of the period less the 27 ps setup uncertainty.
+
+The scan links take their measured late figure without a margin, because
+their flat slack (16.6 and 49.8 ps) is smaller than a margin on each side.
+They carry data only in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Late (ps)
+     - Early (ps)
+     - Slice share (ps)
+     - Slice now (ps)
+     - Slice hold now (ps)
+   * - event link
+     - 395
+     - 0
+     - 487
+     - 228
+     - -32
+   * - event credit
+     - 280
+     - 0
+     - 602
+     - 206
+     - -34
+   * - report link
+     - 585
+     - -55
+     - 297
+     - 261
+     - -42
+   * - report credit
+     - 315
+     - -10
+     - 567
+     - 239
+     - -50
+   * - control
+     - 580
+     - -10
+     - 302
+     - 223
+     - -51
+   * - statistics
+     - 410
+     - -5
+     - 472
+     - 225
+     - -34
+   * - scan input
+     - 605
+     - -20
+     - 277
+     - 254
+     - -41
+   * - scan output
+     - 640
+     - -10
+     - 242
+     - 230
+     - -47
+
+The slice share is 882 ps less the late budget. The slice now column is the
+largest share that the slice takes in flat timing today, from the late
+figure and the setup slack of each copy and corner (882 - late - slack). The
+slice hold column is the lowest early budget that the slice meets today
+without new hold buffers (early - hold slack). Under these budgets every
+slice share still exceeds what the slice takes, by 12 ps on the scan output
+and 36 ps on the report link, and by more elsewhere. The cap at 0 applies to
+the event credit alone, whose early figure less the margin is 17 ps. The
+report link is the only group whose early budget asks the slice for more hold
+delay than it has, about 13 ps.
+
+Note that the sign-off configuration of the slice holds every function mode
+``-max`` at 600 ps or more and every ``-min`` at 0 or less. The late budgets
+below 600 ps therefore need that port entry lowered to the smallest of them,
+with an entry for each interface that raises it again.
+
+Not checked
+-----------
+
+The budgets have not been tried in a slice run. In the slice's own timing the
+delays count from the reference register that ``at_mean_arrival`` picks, with
+the derates applied to its clock, and not from the mean itself. How much that
+adds on each side was not measured.
+
+The glob that selects the fast libraries matches two versions of the simple
+RVT library, and the timer takes the delays of those cells from the later
+one. Flat timing at FF has always done so, and it was not compared with
+sign-off's choice.
