@@ -42,12 +42,24 @@ proc start_eco {} {
 }
 
 # slew of the hold cells' nets, the changed nets routed, and final timing
-proc finish_eco {top_layer} {
+proc finish_eco {top_layer {setup_after_legalizing 0}} {
   global results platform cells_before
 
   repair_slew
   detailed_placement
   global_route -end_incremental
+
+  # at the top, slew repair once strung eight buffers on a partition's report
+  # output, and the legalizer set them 60 um apart in two rows, so that the
+  # path missed setup by 234.6 ps once routed. A level that asks for it has
+  # setup repaired again on the legalized cells.
+  if {$setup_after_legalizing} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_pin_swap
+    detailed_placement
+    global_route -end_incremental
+  }
   if {[cell_list] eq $cells_before} {
     puts "no cell changed: the routed database stands as the final one"
     foreach kind {odb def} {

@@ -14,4 +14,4 @@ start_eco
 # that extraction shows
 repair_hold -0.5
 
-finish_eco M7
+finish_eco M7 1
