@@ -922,6 +922,13 @@ tracks. A state macro draws 22.6 uA/um2, 3.4 times the slice average, so the
 straps over the state macros are the first place to widen if the first IR
 analysis shows the partition's share exceeded there.
 
+The macros' M4 supply pins join the straps through M4 to M5 vias. A via whose
+M4 pad would end less than 40 nm from a macro signal pin on the same track is
+moved along the supply pin until the gap is 40 nm. The stream holds the pad
+but not the macro's pins, and the router does not report the short gap,
+because in the macro's abstract the supply pin itself ends 24 nm from the
+signal pin.
+
 The spine carries the same M5 straps as the partitions. The four report
 queue macros draw about 60 uA per um2, so each has its own M5 straps every
 0.576 um over its M4 supply pins, with stacks up to the M8 straps.

@@ -92,3 +92,13 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 18 (M4.S.2)
      - 103,675 (86%, slices included)
+   * - `Slice DRC at the state macro pin edges <slice_drc.rst>`_
+     - 5a9f68b
+     - ``dta_slice``
+     - GDS, and the deck's rules from M1 up over the whole slice
+     - +12.9 (flow's, SS and FF)
+     - 0
+     - +11.7 (flow's, after the ECO)
+     - 0
+     - 0 beyond stock (48 M4.S.2 before)
+     - 13,270 (56%)
