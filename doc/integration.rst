@@ -289,49 +289,78 @@ Partition budgets
 -----------------
 
 The spine and each slice share every path across a slice boundary as below,
-counted from the mean clock arrival at the slice's registers. The figures
-are those of the first plan. They are to be set again from flat timing,
-which a later change does (``dta_rebudget`` under Open items).
+counted from the mean clock arrival at the copy's registers. The partition's
+constraints give the spine 600 ps late and 0 ps early on every interface.
+The spine's real share was measured in flat timing of both levels (run
+record Partition budgets, on the layouts of the top's flow at commit
+``724d603``), at the worst of the four copies and both corners, and the
+budgets derived from it are listed beside it. They are not in the
+constraints, because the partition's ECO did not close its route with the
+report outputs' early budget below 0 (specification, Port budgets). The flat
+slack and the slice's share come from the same flat timing run.
 
 .. list-table::
    :header-rows: 1
 
    * - ``dta_slice`` ports
      - Direction
-     - Late (ps)
-     - Early (ps)
+     - Spine's share, late / early (ps)
+     - Derived budget, late / early (ps)
+     - Flat slack, setup / hold (ps)
+     - Slice's share left / used (ps)
    * - ``ev_valid``, ``ev_data``
      - in
-     - 600
-     - 0
+     - 364.6 / 32.4
+     - 395 / 0
+     - 319.4 / 64.9
+     - 487 / 228
    * - ``ev_credit``
      - out
-     - 600
-     - 0
+     - 247.4 / 47.1
+     - 280 / 0
+     - 431.0 / 81.9
+     - 602 / 206
    * - ``rpt_valid``, ``rpt_data``
      - out
-     - 600
-     - 0
+     - 551.0 / -22.4
+     - 585 / -25
+     - 70.3 / 33.6
+     - 297 / 261
    * - ``rpt_credit``
      - in
-     - 600
-     - 0
+     - 285.0 / 22.1
+     - 315 / 0
+     - 367.0 / 75.7
+     - 567 / 239
    * - ``rst_core_n``, ``cfg_*``, ``slice_id``
      - in
-     - 600
-     - 0
+     - 548.2 / 24.0
+     - 580 / 0
+     - 127.1 / 74.4
+     - 302 / 223
    * - ``st_*``
      - out
-     - 600
-     - 0
-   * - ``scan_in``, ``scan_out`` (idle in function mode)
-     - in, out
-     - 600
-     - 0
+     - 375.9 / 28.5
+     - 410 / 0
+     - 281.0 / 62.2
+     - 472 / 225
+   * - ``scan_in`` (function mode)
+     - in
+     - 602.8 / 11.2
+     - 605 / 0
+     - 49.8 / 55.0
+     - 277 / 254
+   * - ``scan_out`` (function mode)
+     - out
+     - 639.1 / 24.7
+     - 640 / 0
+     - 16.6 / 74.6
+     - 242 / 230
 
-The late budget is the spine's share of the 909 ps period, which leaves the
-slice a pin buffer and a register. In the shift mode every slice port takes
-4,000 ps late and 0 ps early.
+The slice's share is the 882 ps left of the period after the setup
+uncertainty, less the derived late budget, and what it used is from its
+flat timing. In the shift mode every slice port
+takes 4,000 ps late and 0 ps early.
 
 Open items
 ----------

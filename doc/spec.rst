@@ -641,16 +641,17 @@ the tree builder makes below a branch buffer:
      - Registers
    * - one for each partition
      - on the leg, beside that partition's tap buffer
-     - the event transport (``u_ev_transport``), report transport
-       (``u_rpt_transport``) and landing buffer (``g_landing``) that serve
-       the partition
+     - the event transport (``u_ev_transport``) and report transport
+       (``u_rpt_transport``) that serve the partition
    * - centre
      - on the bar, beside the centre buffer
-     - all others: input units, crossbar, report merge, queue, pacer and
-       register core
+     - all others: input units, crossbar, landing buffers, report merge,
+       queue, pacer and register core
 
-A path across a partition boundary therefore shares the trunk, the bar and
-the leg with its partner register, and only the branch below the tap and
+The landing buffers hang on the central branch because their paths into the
+report queue are long, and across two branches they missed setup by 8.9 ps
+and hold by 1.7 ps at sign-off. A path across a partition boundary shares
+the trunk, the bar and the leg with its partner register, and only the branch below the tap and
 the partition's own tree are not common to both ends. With 5% on-chip
 variation each side's separate latency costs about 5% of it in setup and in
 hold, so the shared H-tree takes that cost off about 200 ps of each path.
@@ -698,12 +699,59 @@ hang on one branch of the tree to keep that skew small.
 Every partition port is registered just inside its pin, so the partition's
 share of a boundary path is a pin buffer and the register's setup, or the
 register's clock-to-output and a pin buffer. That is about 150 ps with the
-derates, and 177 ps with the setup uncertainty. The partition budgets give
-the spine side 600 ps of the 909 ps period, in and out alike, for the wire
-between its transport or landing register and the pin, which leaves the
-partition about 130 ps of margin. The minimum budget is 0 ps, the worst case
-for hold on either side. The partition budgets also count from the mean
-clock arrival, and are set again from the flat timing of each full pass.
+derates, and 177 ps with the setup uncertainty. The first partition budgets
+gave the spine side 600 ps of the 909 ps period, in and out alike, and 0 ps
+early.
+
+The spine's share of each interface was measured in flat timing of both
+levels, on the layouts of the top's flow at commit ``724d603`` with the branch
+clock (run record Partition budgets): at the slice pins of all four copies at
+the slow and fast corners, counted from the copy's mean clock arrival, the
+latest input arrival or output requirement for the late figure and the
+earliest for the early one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Spine's share, late / early (ps)
+     - Budget from it, late / early (ps)
+   * - ``ev_valid``, ``ev_data`` in
+     - 364.6 / 32.4
+     - 395 / 0
+   * - ``ev_credit`` out
+     - 247.4 / 47.1
+     - 280 / 0
+   * - ``rpt_valid``, ``rpt_data`` out
+     - 551.0 / -22.4
+     - 585 / -25
+   * - ``rpt_credit`` in
+     - 285.0 / 22.1
+     - 315 / 0
+   * - ``rst_core_n``, ``cfg_*``, ``slice_id`` in
+     - 548.2 / 24.0
+     - 580 / 0
+   * - ``st_*`` out
+     - 375.9 / 28.5
+     - 410 / 0
+   * - ``scan_in`` in (function mode)
+     - 602.8 / 11.2
+     - 605 / 0
+   * - ``scan_out`` out (function mode)
+     - 639.1 / 24.7
+     - 640 / 0
+
+The budgets derived from it take the worst share plus 30 ps late, since the
+tree builder's skew bound of 30 ps can move a spine register that far
+against the copy's mean when a tree is rebuilt, and the worst share rounded
+down to 5 ps and at most 0 ps early. The scan ports carry data in shift mode
+only and take their late share without the margin. These budgets are not in
+the partition's constraints. Two slice runs with them (the first with 30 ps
+of early margin as well) took about 700 to 800 hold cells in the ECO, nearly
+all on the report outputs, whose early budget is below 0, and the ECO's route
+did not close in either. The constraints keep 600 ps late and 0 ps early, and
+the report outputs' early share of -22.4 ps is covered at the top, where flat
+timing shows 33.6 ps of hold slack on them.
 
 Floorplan
 ---------

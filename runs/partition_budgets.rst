@@ -3,12 +3,12 @@ Partition budgets
 
 The slice's port budgets were measured in flat timing of both levels, so that
 they can be set from the spine's real delays rather than from the 600 ps
-estimate. The layouts are those of the sign-off timing run kept in
-``/var/cache/so1``. The top came from the flow of commit ``724d603`` and the
+estimate. The layouts are those of a sign-off timing run (``--only timing``) written
+outside ``build/``. The top came from the flow of commit ``724d603`` and the
 slice from the flow of commit ``8753de0`` (the parent of ``f625cd6``). Both
 corners were timed in function mode, with the constraints and derates of
 the top and the extracted parasitics of every slice copy, by
-``make flat-budgets SIGNOFF_OUT=/var/cache/so1``. Each session took about
+``make flat-budgets`` with ``SIGNOFF_OUT`` set to that run's folder. Each session took about
 15 seconds on one thread.
 
 Method
@@ -222,10 +222,23 @@ Note that the sign-off configuration of the slice holds every function mode
 below 600 ps therefore need that port entry lowered to the smallest of them,
 with an entry for each interface that raises it again.
 
+Runs with the budgets
+---------------------
+
+The proposal above was tried in a slice run (synthesis to the ECO, 4 threads).
+Its report outputs' early budget of -55 ps took 792 hold cells in the ECO,
+whose route then stopped with 4 violations after its three calls, and
+extraction found 7 shorts. A second run took the early budgets without the
+30 ps margin (-25 ps on the report outputs, 0 ps elsewhere) and the same late
+ones; its ECO took 697 hold cells, and its route still had 16 violations in
+the third call when it was stopped. The constraints keep 600 ps late and
+0 ps early, and the derived budgets stand in the specification's Port
+budgets section and the integration notes, with the reason.
+
 Not checked
 -----------
 
-The budgets have not been tried in a slice run. In the slice's own timing the
+The budgets in the proposal were not tried beyond that one run. In the slice's own timing the
 delays count from the reference register that ``at_mean_arrival`` picks, with
 the derates applied to its clock, and not from the mean itself. How much that
 adds on each side was not measured.

@@ -9,14 +9,13 @@ foreach name $corners {
 set results $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
 
-# clock branch of a spine register: the transport and landing registers that
-# serve one partition hang on that partition's branch, all else on the
-# central one (specification, Clocking)
+# clock branch of a spine register: the transport registers that serve one
+# partition hang on that partition's branch, all else on the central one
+# (specification, Clocking). The landing buffers were on the partitions'
+# branches at first, and their paths into the report queue, which cross to
+# the central branch, missed setup by 8.9 ps and hold by 1.7 ps at sign-off.
 proc clock_branch {name} {
   if {[regexp {^u_(ev|rpt)_transport([0-3])[.]} $name -> link slice]} {
-    return $slice
-  }
-  if {[regexp {^g_landing\\?\[([0-3])\\?\]} $name -> slice]} {
     return $slice
   }
   return centre
