@@ -126,35 +126,37 @@ spine's registers hang on branches of that tree (Specification, Clocking).
 ``clk_reg`` enters on the north edge (x = 147.228 um, M5) and has a small
 tree of its own, asynchronous to ``clk_core``.
 
-The figures below are from the fourth runs of the first full pass, at the
-slow corner on extracted parasitics, and will be updated with the next
-pass. The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each input,
-the clock pins included. That run recorded no slew at the pin. On the
-databases of this hand-off (the flow of commit ``9da18e5``), the same driver
-gives 24.6 ps rising and 20.7 ps falling at ``clk_core`` at the slow corner.
-The slow timing model gives the pin 2.55 fF.
+The figures below are flat timing of both levels at the slow corner on
+extracted parasitics (``make checks``, flow of commit ``dc0e270``). The block
+is timed with a ``BUFx2_ASAP7_75t_R`` driving each input, the clock pins
+included, which gives 24.6 ps rising and 20.7 ps falling at ``clk_core`` at
+the slow corner (measured on the flow of commit ``9da18e5``, whose H-tree
+root is the same). The slow timing model gives the pin 2.55 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (first full pass, fourth runs)
+   * - Figure
      - Target
      - Measured
-   * - insertion delay, ``clk_core`` pin to the latest register, flat
+   * - insertion delay, ``clk_core`` pin to the latest register
      - 595 ps
-     - 611.8 ps
-   * - clock latency and skew of the top's own registers
+     - 581.1 ps
+   * - earliest register
      -
-     - 472 ps, 58 ps
-   * - clock latency and skew in the slice, from its own pin
+     - 526.3 ps
+   * - tap arrival at the four slice clock pins
      -
-     - 368 ps, 32 ps
+     - 189.6 to 193.3 ps
    * - tap arrival spread
      - 20 ps
-     - 5.1 ps
-   * - skew across the hierarchy, flat
+     - 3.7 ps
+   * - skew across the hierarchy
      - 100 ps
-     - 153.6 ps
+     - 54.7 ps
+   * - clock latency in the slice, from its own pin
+     -
+     - 357 to 392 ps
 
 The timing models carry the clock tree path from each clock pin to the
 block's registers, so every clock-to-output and setup arc counts from the
@@ -293,7 +295,7 @@ counted from the mean clock arrival at the copy's registers. The partition's
 constraints give the spine 600 ps late and 0 ps early on every interface.
 The spine's real share was measured in flat timing of both levels (run
 record Partition budgets, on the layouts of the top's flow at commit
-``724d603``), at the worst of the four copies and both corners, and the
+``724d603`` before its 20 ps routing allowance), at the worst of the four copies and both corners, and the
 budgets derived from it are listed beside it. They are not in the
 constraints, because the partition's ECO did not close its route with the
 report outputs' early budget below 0 (specification, Port budgets). The flat
@@ -366,7 +368,7 @@ Open items
 ----------
 
 Every miss that stands in ``signoff/pending`` is listed here with its figure
-from the fourth runs of the first full pass.
+from the sign-off runs and ``make checks`` on the flow of commit ``dc0e270``.
 
 .. list-table::
    :header-rows: 1
@@ -377,25 +379,18 @@ from the fourth runs of the first full pass.
      - 5.39% (33.9 mV) against the top's share of 2.0%, at ``u_slice1``
    * - ``dta:ir:drop/VSS``
      - 5.71% (36.0 mV) against 2.0%, at ``u_slice1``
-   * - ``dta:drc``
-     - 18 markers of M4.S.2 (40 nm) at (31.78, 136.33) um, at the east pin
-       edge of ``g_way[3].u_state_low`` inside ``u_slice0``
+   * - ``dta:slack:hold/func/FF``, ``dta:slack:hold/shift/FF``
+     - -8.0 ps on one endpoint, a landing buffer register into the report
+       queue macro's write data, at the fast corner
    * - ``dta_hold_buffer_area``
-     - hold cells are 8.3% of the top's cell area, against 8%
+     - hold cells are 8.3% of the top's cell area (slice 5.5%), against 8%
    * - ``dta_flat_setup``
-     - -61.3 ps in flat timing, function mode, slow corner, from slice
-       registers to the idle ``scan_out`` ports
+     - -6.5 ps in flat timing, function mode, slow corner, from the
+       ``scan_in`` ports to the slices' idle scan inputs
    * - ``dta_flat_hold``
-     - -57.2 ps (slow corner) and -48.5 ps (fast corner) in flat timing
-   * - ``dta_boundary_hold``
-     - -39.4 ps across ``u_slice1`` and -36.3 ps across ``u_slice0``, fast
-       corner
-   * - ``dta_clock_skew``
-     - 153.6 ps across the hierarchy, slow corner, against 100 ps
-   * - ``dta_insertion_delay``
-     - 611.8 ps from the ``clk_core`` pin to the latest register, against
-       595 ps
+     - -7.3 ps in flat timing, fast corner
    * - ``dta_ir_drop_sum``
      - slice 0.26% and top 5.71%, 5.97% against 3%
    * - ``dta_rebudget``
-     - the partition budgets have not been set from flat timing yet
+     - the budgets derived from flat timing are not in the slice's
+       constraints (Partition budgets above)

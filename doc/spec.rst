@@ -704,7 +704,7 @@ gave the spine side 600 ps of the 909 ps period, in and out alike, and 0 ps
 early.
 
 The spine's share of each interface was measured in flat timing of both
-levels, on the layouts of the top's flow at commit ``724d603`` with the branch
+levels, on the layouts of the top's flow at commit ``724d603`` (before its 20 ps routing allowance) with the branch
 clock (run record Partition budgets): at the slice pins of all four copies at
 the slow and fast corners, counted from the copy's mean clock arrival, the
 latest input arrival or output requirement for the late figure and the

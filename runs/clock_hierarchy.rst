@@ -52,43 +52,61 @@ partitions' latest register.
      - Fourth runs (``cdf873b``)
      - Branches, SLVT delays
      - Branches, LVT, capped
+     - Landing buffers central (``dc0e270``)
    * - insertion delay
      - 595 ps
      - 611.8
      - 606.5
      - 600.2
+     - 581.1
    * - skew across the hierarchy
      - 100 ps
      - 153.6
      - 69.6
      - 59.6
+     - 54.7
    * - tap spread
      - 20 ps
      - 5.1
      - 6.0
      - 4.1
+     - 3.7
    * - boundary hold (fast corner)
      - met
      - -39.4
      - +25.7
      - +33.6
+     - +30.7
    * - flat setup (function mode)
      - met
      - -61.3
      - -9.7
      - +10.9
+     - -6.5
    * - flat hold (fast corner)
      - met
      - -48.5
      - -12.9
      - -3.2
+     - -7.3
    * - top hold cells
      - 8%
      - 8.3%
      - 8.76%
      - 8.54%
+     - 8.32%
 
-The last column's hold miss is at the report outputs (``rpt_data``) at the
+The capped column came from the flow before the routing allowance of 20 ps;
+with the allowance, a slew repair in the top's ECO strung eight buffers on a
+report output and missed setup by 234.6 ps, so the ECO now repairs setup
+again after legalizing. Sign-off then found the landing buffers' paths into
+the report queue 8.9 ps short in setup and 1.7 ps in hold across branches,
+so the landing buffers moved to the central branch (last column). There the
+worst flat setup is on the idle scan inputs in function mode (-6.5 ps), and
+sign-off's worst hold is one landing-to-queue endpoint at the fast corner
+(-8.0 ps), which the flow's ECO read at +1.8 ps.
+
+The capped column's hold miss is at the report outputs (``rpt_data``) at the
 fast corner: their budget counts from the mean clock arrival of the whole
 block, which flat timing takes at a partition register (385 ps), while the
 pacer's registers on the central branch are clocked at 323 ps. The branch's
@@ -129,3 +147,25 @@ Not run or left open
 
 The trunk and legs of the H-tree are single minimum-width M7 wires, since a
 routing rule cannot give the plan's pair of joined wires (design review V2).
+
+Sign-off of the final layouts
+-----------------------------
+
+Whole runs on the flow of commit ``dc0e270``, the partition first, excerpts:
+
+::
+
+    dta_slice  PASS  slack        36 of 36 items passed, 84 s
+    dta_slice  PASS  clocks       10 of 10 items passed, 175 s
+    dta_slice  PASS  drc          3 of 3 items passed, 382 s
+    dta_slice  SIGNOFF PASS dta_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    dta  OPEN  slack        34 of 36 items passed, 149 s
+    dta          fail hold/func/FF: -0.007968 ns (at least 0), g_landing[3].u_rpt_landing.g_entry[0].stored[172]$_DFF_P_/QN to u_rpt_queue.g_bank[2].u_bank.u_macro/
+    dta          fail hold/shift/FF: -0.007968 ns (at least 0), g_landing[3].u_rpt_landing.g_entry[0].stored[172]$_DFF_P_/QN to u_rpt_queue.g_bank[2].u_bank.u_macro
+    dta  OPEN  ir           0 of 2 items passed, 682 s
+    dta          fail drop/VDD: 5.3881 % (at most 2), 33.9 mV at u_slice1 (191.218, 100.128)
+    dta          fail drop/VSS: 5.7092 % (at most 2), 36 mV at u_slice1 (190.985, 99.908)
+    dta  PASS  clocks       16 of 16 items passed, 838 s
+    dta  PASS  drc          3 of 3 items passed, 1166 s
+    dta  PASS  levels       1 of 1 items passed, 0 s
+    dta  SIGNOFF OPEN dta (not signed off): 27 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record

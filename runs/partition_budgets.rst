@@ -4,7 +4,7 @@ Partition budgets
 The slice's port budgets were measured in flat timing of both levels, so that
 they can be set from the spine's real delays rather than from the 600 ps
 estimate. The layouts are those of a sign-off timing run (``--only timing``) written
-outside ``build/``. The top came from the flow of commit ``724d603`` and the
+outside ``build/``. The top came from the flow of commit ``724d603`` (before its 20 ps routing allowance) and the
 slice from the flow of commit ``8753de0`` (the parent of ``f625cd6``). Both
 corners were timed in function mode, with the constraints and derates of
 the top and the extracted parasitics of every slice copy, by

@@ -102,3 +102,44 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0 beyond stock (48 M4.S.2 before)
      - 13,270 (56%)
+   * - `Clock across the hierarchy <clock_hierarchy.rst>`_
+     - 724d603
+     - ``dta``
+     - sign-off timing and flat timing, branches with LVT buffers, before the
+       20 ps routing allowance of that commit
+     - +11.5
+     - 0
+     - +1.7
+     - 0
+     - not run
+     - not read
+   * - `Partition budgets <partition_budgets.rst>`_
+     - 0693726
+     - ``dta_slice``
+     - derived budgets, synthesis to the ECO, twice
+     - -3.0 (flow's, before the ECO)
+     - 
+     - -3.9 (flow's, before the ECO)
+     - 0
+     - ECO route not closed (4 and 16)
+     - 
+   * - `Clock across the hierarchy <clock_hierarchy.rst>`_
+     - dc0e270
+     - ``dta_slice``
+     - GDS and a whole sign-off run, passed
+     - +19.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 13,270 (56%)
+   * - `Clock across the hierarchy <clock_hierarchy.rst>`_
+     - dc0e270
+     - ``dta``
+     - GDS and a whole sign-off run, open on IR drop and one hold endpoint
+     - +27.6
+     - 0
+     - -8.0
+     - 0
+     - 0
+     - 103,662 (86%, slices included)
