@@ -53,11 +53,14 @@ floorplan-check: $(SLICE)/place.odb $(TOP)/place.odb
 
 # every level from its RTL to GDS, the sign-off command at each level, the
 # partition first, and the project's own checks; each runs whatever the
-# others gave, and any failure fails the target
+# others gave, and any failure fails the target. SIGNOFF_FLAGS passes options
+# to both sign-off runs: --release applies the release bars, and -j N sets the
+# cores they use.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: signoff-layout views
 	@status=0; \
-	signoff run signoff/dta_slice.toml || status=1; \
-	signoff run signoff/dta.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/dta_slice.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/dta.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
