@@ -8,18 +8,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # spine rails and straps, with the M8 and M9 mesh above
 # the M5 straps follow the partitions' pattern, between reserved M7 tracks. The
-# stacks from M5 to M8 take one column of default vias, whose 32 nm M7 pads
-# keep their spacing to the reserved tracks, and at most 7 rows of cuts 80 nm
-# apart: the first full pass's stacks broke the deck's V6 spacing (45 nm) and
-# the 640 nm limit on the height of an M6 pad.
-# each pair of M8 straps straddles the middle of a slice row (y 100.035 and
-# 311.715), where the IR analysis draws a partition's current, and the die
-# centre falls between two pairs to leave the clock bar its M6 tracks.
+# spine's stacks from M5 to M8 take one column of default vias, whose 32 nm M7
+# pads keep their spacing to the reserved tracks, and at most 7 rows of cuts
+# 80 nm apart: the first full pass's stacks broke the deck's V6 spacing (45 nm)
+# and the 640 nm limit on the height of an M6 pad.
+# the M8 straps alternate between the nets every 3.024 um, 2.0 um wide and
+# 1.024 um apart, the deck's spacing beside a wide M8 strap being 1.0 um. The
+# middle of each slice row (y 100.035 and 311.715), where the IR analysis draws
+# a partition's current, lies in the gap between a VDD strap below and a VSS
+# strap above, and the die centre, 17.5 pitches further, in a gap too, which
+# leaves the clock bar its M6 tracks. With 10.08 um between the pairs, the
+# fourth run of the first full pass dropped 5.39% on VDD (run record Top IR
+# drop).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.112 -offset 0.672
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.08 -offset 7.815
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.024 -pitch 6.048 -offset 1.755
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.28 -pitch 10.56 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -28,19 +33,25 @@ add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions join the mesh from their M5 straps
+# over a partition the stacks fill each M8 strap: the V5 and V6 cuts are
+# single vias 0.128 um apart (two M6 tracks, for the 45 nm V6 spacing), and the
+# V7 cuts stand 80 nm apart on one M7 pad, so that the nearest cut lies about
+# 0.6 um from a strap's middle, and the cuts near it carry the current in
+# parallel. The 7-cut stacks of the first full pass put 13.7 mV of the 33.9 mV
+# drop in the cuts.
 define_pdn_grid -name slices -macro -cells dta_slice -grid_over_pg_pins
-add_pdn_connect -grid slices -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_columns 1 \
-  -max_rows 7 -cut_pitch 0.08
+add_pdn_connect -grid slices -layers {M5 M8} -max_columns 1 -cut_pitch 0.08 \
+  -split_cuts {M6 0.128}
 
 # report queue banks
-# dense M5 straps over each bank carry its current to the stacks. The offsets
+# dense M5 straps over each bank carry its current to the stacks, which fill
+# the M8 straps as over the partitions. The offsets
 # differ by orientation so that every stack lands on a free M7 track.
 foreach {name orient offset} {banks_r0 R0 0.128 banks_my MY 0.0} {
   define_pdn_grid -name $name -macro -cells fakeregfile_64x64 -orient $orient -halo 0.3
   add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 0.576 -offset $offset
   add_pdn_connect -grid $name -layers {M4 M5}
-  add_pdn_connect -grid $name -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_columns 1 \
-    -max_rows 7 -cut_pitch 0.08
+  add_pdn_connect -grid $name -layers {M5 M8} -max_columns 1 -cut_pitch 0.08 -split_cuts {M6 0.128}
 }
 
 pdngen
