@@ -31,7 +31,12 @@ set_input_delay {*}$core_outside -max 455 [get_ports rpt_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports rpt_ready]
 
 # scan data, idle in this mode
-set_input_delay {*}$core_outside -max 364 [get_ports scan_in*]
+# the scan inputs run from the north edge to the partitions' first chain
+# registers, about 240 ps of spine wire and buffers to the farthest copy. With
+# 364 ps here (40% of the period) flat timing of both levels read the spine's
+# share at the partition pins as 602.8 ps against their 600 ps budget, and
+# missed setup by 6.5 ps, so the idle inputs take 35% of the period.
+set_input_delay {*}$core_outside -max 318 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 364 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
