@@ -135,21 +135,34 @@ puts "scan registers: $flops, [llength [join $reg_units]] on clk_reg"
 # Within a branch, bands of 10 um from north to south, walked east and west
 # in turn, are cut into chains of equal length, so each chain covers a
 # compact strip.
+# A level that sets ::stitch_by_clock_gate also keeps the registers behind
+# one clock gate together within a branch, since the tree builds a subtree
+# below each gate and a hop from one gate's registers to another's crosses
+# the skew between the two subtrees.
 set band [ord::microns_to_dbu 10.0]
 set height [[$block getDieArea] yMax]
+set by_gate [expr {[info exists ::stitch_by_clock_gate] && $::stitch_by_clock_gate}]
 set branch_order {}
+set gate_order {}
 set keyed {}
 foreach unit $core_units {
-  set branch [expr {[llength [info procs clock_branch]] ? [clock_branch [[lindex $unit 0] getName]] : 0}]
+  set first [lindex $unit 0]
+  set branch [expr {[llength [info procs clock_branch]] ? [clock_branch [$first getName]] : 0}]
   if {$branch ni $branch_order} {
     lappend branch_order $branch
   }
-  lassign [[lindex $unit 0] getLocation] x y
+  set gate [expr {$by_gate ? [[[$first findITerm CLK] getNet] getName] : ""}]
+  if {$gate ni $gate_order} {
+    lappend gate_order $gate
+  }
+  lassign [$first getLocation] x y
   set row [expr {($height - $y) / $band}]
-  lappend keyed [list [lsearch $branch_order $branch] $row [expr {$row % 2 ? -$x : $x}] $unit]
+  lappend keyed [list [lsearch $branch_order $branch] [lsearch $gate_order $gate] $row \
+    [expr {$row % 2 ? -$x : $x}] $unit]
 }
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-  lindex $item 3
+set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
+  [lsort -integer -index 3 $keyed]]]] {
+  lindex $item 4
 }]
 
 # clk_reg registers lead the first chain, whose clk_core part then starts
