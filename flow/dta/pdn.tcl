@@ -37,10 +37,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # single vias 0.128 um apart (two M6 tracks, for the 45 nm V6 spacing), and the
 # V7 cuts stand 80 nm apart on one M7 pad, so that the nearest cut lies about
 # 0.6 um from a strap's middle, and the cuts near it carry the current in
-# parallel. The 7-cut stacks of the first full pass put 13.7 mV of the 33.9 mV
+# parallel. The V7 array is the kit's VIA78 repeated, whose M7 pad ends 11 nm
+# past the last cut as the deck asks (V7.M7.EN.1): the via that pdngen
+# generated for the 2.0 um strap ended its M7 pad flush with the end cuts, and
+# the deck marked 420 of them. The 7-cut stacks of the first full pass put 13.7 mV of the 33.9 mV
 # drop in the cuts.
 define_pdn_grid -name slices -macro -cells dta_slice -grid_over_pg_pins
-add_pdn_connect -grid slices -layers {M5 M8} -max_columns 1 -cut_pitch 0.08 \
+add_pdn_connect -grid slices -layers {M5 M8} -max_columns 1 -cut_pitch 0.08 -fixed_vias {VIA78} \
   -split_cuts {M6 0.128}
 
 # report queue banks
@@ -51,7 +54,7 @@ foreach {name orient offset} {banks_r0 R0 0.128 banks_my MY 0.0} {
   define_pdn_grid -name $name -macro -cells fakeregfile_64x64 -orient $orient -halo 0.3
   add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 0.576 -offset $offset
   add_pdn_connect -grid $name -layers {M4 M5}
-  add_pdn_connect -grid $name -layers {M5 M8} -max_columns 1 -cut_pitch 0.08 -split_cuts {M6 0.128}
+  add_pdn_connect -grid $name -layers {M5 M8} -max_columns 1 -cut_pitch 0.08 -fixed_vias {VIA78} -split_cuts {M6 0.128}
 }
 
 pdngen
