@@ -24,31 +24,38 @@ finish_eco M7 1
 # 6.3 ps at the fast corner on the final extraction, and by 8.0 ps at
 # sign-off, where the ECO's own timing, on the timer's estimates, had read it
 # as met. So the final extraction is read back, and while some endpoint is
-# short of the margin, the shortfall is repaired and the changed nets routed
-# again, twice at most. The margin covers the 1.7 ps by which sign-off's
-# extraction read that path worse than the flow's.
+# short of the hold margin or of a 5 ps setup margin, hold, slew and setup are repaired
+# and the changed nets routed again, three times at most. The margin covers
+# the 1.7 ps by which sign-off's extraction read that path worse than the
+# flow's. A round without setup repair once left a partition's report path
+# 22.7 ps short, behind the slew buffers that the round had added.
 set hold_margin 3.0
-for {set round 1} {$round <= 2} {incr round} {
+set setup_margin 5.0
+for {set round 1} {$round <= 3} {incr round} {
   write_spef $results/final.spef
   foreach name $corners {
     read_spef -corner $name $results/final.spef
   }
-  set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
-  puts [format "hold round %d: worst hold %.2f ps on the final extraction" $round $worst]
-  if {$worst >= $hold_margin} {
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts [format "round %d: worst hold %.2f ps, worst setup %.2f ps on the final extraction" $round $hold $setup]
+  if {$hold >= $hold_margin && $setup >= $setup_margin} {
     break
   }
   set cells_before [cell_list]
   remove_fillers
   global_route -start_incremental
-  repair_hold $hold_margin
+  if {$hold < $hold_margin} {
+    repair_hold $hold_margin
+  }
   # a hold cell on a long net broke the slew limit (0.49 ns against 0.32 at
   # the slow corner) when the round had no slew repair after it
   repair_slew
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   detailed_placement
   global_route -end_incremental
   if {[cell_list] eq $cells_before} {
-    puts "hold round $round changed no cell"
+    puts "round $round changed no cell"
     source flow/common/fill.tcl
     break
   }
@@ -62,4 +69,5 @@ for {set round 1} {$round <= 2} {incr round} {
 file delete $results/final.spef
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
