@@ -71,9 +71,9 @@ Supply
 
 ``dta`` takes VDD and VSS on its M9 straps, one 2.0 um strap of each net every
 10.56 um, with VSS centred at x = 2.000 + 10.56 *i* um (*i* = 0 to 27) and VDD
-at x = 7.280 + 10.56 *i* um (*i* = 0 to 26). Below them lie M8 straps every
-10.08 um, the spine's M5 straps and the slices' M5 straps, which the mesh feeds
-through stacked vias. The fourth run of the first full pass drew 647.7 mW in
+at x = 7.280 + 10.56 *i* um (*i* = 0 to 26). Below them lie M8 straps of
+2.0 um, alternating between the nets every 3.024 um, the spine's M5 straps
+and the slices' M5 straps, which the mesh feeds through stacked vias. The fourth run of the first full pass drew 647.7 mW in
 the block, slices included, at the slow corner. Static IR drop is limited to
 3% per rail, of which 2.0% is the top's share and 1.0% the partition's
 (Specification, Power).
@@ -196,7 +196,8 @@ The block uses full mux-D scan with 36 chains. In the shift mode,
 shift constraints time the chain links between the two clocks as one clock.
 Every clock gate is open while ``scan_en`` is high. The scan ports take
 40% of the 10 ns period in and out (4 ns). In function mode ``scan_en`` must
-be held low.
+be held low, and the scan inputs are budgeted at 318 ps (35% of the
+``clk_core`` period) and the scan outputs at 364 ps (40%).
 
 .. list-table::
    :header-rows: 1

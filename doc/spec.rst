@@ -936,9 +936,9 @@ stacks and the partitions' M5 straps, where sign-off's analysis places the
 partition's current.
 
 The first full pass measured 151 mW in each slice, 10 uA per um2 at 0.63 V,
-half as much again as the estimate above. The mesh therefore has one 2.0 um
-strap of each net every 10.08 um on M8 and every 10.56 um on M9, the widest
-strap that the deck allows on these layers, so *f* is about 0.19 and
+half as much again as the estimate above. The mesh was therefore given one
+2.0 um strap of each net every 10.08 um on M8 and every 10.56 um on M9, the
+widest strap that the deck allows on these layers, so *f* is about 0.19 and
 
 .. math::
 
@@ -956,12 +956,27 @@ rails these points stand for a bump array and a redistribution layer above
 M9, not for bumps alone.
 
 Sign-off's drop analysis draws a partition's current at the middle of each of
-its M5 supply straps, so each pair of M8 straps (one of each net) straddles
-the middle of a slice row, and a stacked via lands within about 1.5 um of that
-point on every strap. The die centre falls between two pairs, which leaves
-the clock bar its M6 tracks. Each stack from M5 to M8 is one column of at
-most 7 cuts 80 nm apart, to keep the deck's V6 spacing and the 640 nm limit on
-the height of an M6 pad.
+its M5 supply straps. With one M8 pair every 10.08 um straddling that point
+and single-column stacks of 7 cuts, the first full pass read 5.39% on VDD and
+5.71% on VSS, of which the 0.12 um strap between the middle and the nearest
+stack took about half and the stack's cuts about 40% (run record Top IR
+drop). The M8 straps now alternate between the nets every 3.024 um, 2.0 um
+wide and 1.024 um apart (the deck's spacing beside a wide M8 strap is
+1.0 um), so *f* is about 0.33 on M8. The middle of each slice row lies in the
+gap between a VDD and a VSS strap, and the die centre, 17.5 pitches away, in a
+gap too, which leaves the clock bar its M6 tracks. Over the partitions and
+the report queue banks each stack fills its M8 strap: single V5 and V6 cuts
+0.128 um apart (15 rows, for the deck's 45 nm V6 spacing) and 25 V7 cuts
+80 nm apart on one 32 nm M7 pad, so that the nearest cut lies about 0.6 um
+from a strap's middle. Over the rest of the spine each stack keeps one
+column of at most 7 cuts 80 nm apart, within the 640 nm limit on the height
+of an M6 pad.
+
+The top reads 3.38% on VDD and 3.42% on VSS so, against its share of 2.0%.
+The rest lies in the 0.12 um partition strap and the single column of cuts
+that it takes: the study in the run record found that straps of 0.312 um
+would bring the top to 1.98%, and the partition as floorplanned did not
+route with them, so the share stays open.
 
 The partition meets its 1.0% with its M1 and M2 rails and its M5 straps,
 one 0.12 um strap of each net every 2.112 um, placed between the reserved
@@ -988,7 +1003,11 @@ The block uses full mux-D scan in the shift mode (``shift``), where both
 clocks run at 10 ns with ``scan_en`` high. Every clock gate takes
 ``scan_en`` as its test enable. Each partition has 8 chains and the top 4,
 balanced in length. The scan ports are at the north edge of the top, and the
-budgets of the scan ports are 40% of the 10 ns period in and out.
+budgets of the scan ports are 40% of the 10 ns period in and out. In the
+function mode, where they carry no data, the scan outputs keep 40% of the
+``clk_core`` period and the scan inputs take 35% (318 ps), since at 40%
+the path from them to the partitions' scan inputs missed setup by 6.5 ps in
+flat timing of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -1006,7 +1025,11 @@ budgets of the scan ports are 40% of the 10 ns period in and out.
 The ``clk_reg`` flops are joined to a ``clk_core`` chain of the top through
 a lockup latch, because the two trees are not balanced with each other. The
 partition declares its scan ports in the RTL with the outputs tied low, and
-the chains are stitched after placement.
+the chains are stitched after placement. A chain takes the registers of one
+clock branch after another, and at the top the registers behind one clock
+gate after another within a branch, each group in bands of 10 um walked east
+and west in turn, so that a chain hops between two subtrees of the clock only
+where a group ends.
 
 Verification
 ------------
