@@ -98,11 +98,21 @@ module ev_xbar (
     end
   end
 
-  // assertions hold from the first reset on, since a random start can break them before it
-  logic reset_seen = 1'b0;
+  // assertions hold from the first reset on that lasts the 4 cycles of the
+  // shortest reset (specification, Resets), since a random start can break
+  // them before it. The registers between the reset pin and rst_n start at
+  // random too, and a random low and then high at rst_n, before the pin's
+  // reset had reached it, once enabled the assertions over random state.
+  logic [2:0] reset_low = 3'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b0) begin
+      reset_low <= 3'd0;
+    end else if (reset_low != 3'd4) begin
+      reset_low <= reset_low + 3'd1;
+    end
+    if (rst_n === 1'b0 && reset_low == 3'd3) begin
       reset_seen <= 1'b1;
     end
   end
