@@ -24,19 +24,19 @@ dta,bench_same_set_new_flow_cycles,7
 dta,bench_same_set_resident_cycles,7
 dta,bench_same_set_two_new_cycles,6
 dta,bench_saturated_events_per_cycle,3.984
-dta,cell_area_um2,7166.87
+dta,cell_area_um2,7177.03
 dta,core_area_um2,22056.6
 dta,die_area_um2,120244
-dta,excepted_endpoints,256
+dta,excepted_endpoints,260
 dta,exceptions,24
-dta,hold_slack_ns,-0.007968
+dta,hold_slack_ns,0.003703
 dta,max_delays_ns,5.909
 dta,period_ns,0.909
-dta,power_mw,648.266
-dta,setup_slack_ns,0.027647
-dta,synth_cells,26952
+dta,power_mw,648.364
+dta,setup_slack_ns,0.02234
+dta,synth_cells,26849
 dta,timed_endpoints,51504
-dta,wire_length_um,602355
+dta,wire_length_um,610934
 dta_slice,bench_aging_ticks_past_limit,3
 dta_slice,bench_core_reset_to_ports_low_cycles,1
 dta_slice,bench_count_full_packets,16386
