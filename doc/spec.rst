@@ -972,7 +972,8 @@ from a strap's middle. Over the rest of the spine each stack keeps one
 column of at most 7 cuts 80 nm apart, within the 640 nm limit on the height
 of an M6 pad.
 
-The top reads 3.38% on VDD and 3.42% on VSS so, against its share of 2.0%.
+The top's whole sign-off run on the flow of commit ``87aee0b`` read 3.38% on
+VDD and 3.42% on VSS so, against its share of 2.0%.
 The rest lies in the 0.12 um partition strap and the single column of cuts
 that it takes: the study in the run record found that straps of 0.312 um
 would bring the top to 1.98%, and the partition as floorplanned did not

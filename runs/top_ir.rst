@@ -4,18 +4,22 @@ Top IR drop
 The top's static drop was 5.39% on VDD and 5.71% on VSS in the fourth runs
 of the first full pass, against the top's share of 2.0%. This study changed the
 top's power grid, rebuilt the top from its grid stage to GDS on the partition
-of those runs (the top's flow before the clock branches of this pass), and
-ran sign-off's ir, drc, lvs, routing, slack and electrical checks alone on it.
-The grid change stands on the branch ``top-ir`` (commit ``67abac1``) and is
-not in the flow on main: it finished after the final layouts of this pass
-had been signed off, and it takes the top to 3.32% and 3.40%, still over the
-share, so main's layouts keep the fourth run's grid and its 5.39% and 5.71%.
+of those runs (the top's flow before the clock branches of the clock work),
+and ran sign-off's ir, drc, lvs, routing, slack and electrical checks alone on
+it. It took the top to 3.32% and 3.40%. The grid change first stood on a
+branch outside main, which did not survive the replacement of the machine; it
+was written into the top's grid stage again from this record (commit
+``24bc5fa``), and the section In the flow below gives its figures there.
 
 .. image:: dta_ir_map.png
    :width: 600
 
 The picture is drawn by ``scripts/ir_map.py`` from sign-off's ir output of
-this run. Each partition gets one figure from the analysis, its worst pin,
+the whole sign-off run of the top on the flow of commit ``87aee0b``, with the
+grid of this study in the flow (section In the flow), by
+``$PYTHON_EXE scripts/ir_map.py build/signoff/dta/ir build/dta/final.def
+runs/dta_ir_map.png --lef`` with the technology LEF, the report queue macro's
+LEF and the partition's abstract. Each partition gets one figure from the analysis, its worst pin,
 so a partition is hatched in that pin's band and the pin itself is a solid
 square. The grey bands in the channel between the slice rows are M8 straps,
 which cross the whole die 3.024 um apart.
@@ -181,6 +185,31 @@ judged that the layout would not close, and the ECO stage's extraction then
 found 1,119 shorts. A wider strap
 is therefore a change of the partition's floorplan as well as of its grid,
 and was not made here.
+
+In the flow
+-----------
+
+The study's branch did not survive the replacement of the machine, so its
+two changes were written into ``flow/dta/pdn.tcl`` again from this record
+(commit ``24bc5fa``), with the report queue banks' stacks filled the same
+way. The whole sign-off run of the top on that flow found 420 V7 cuts at the
+ends of the generated V7 arrays with no M7 enclosure (V7.M7.EN.1), which the
+study's sample of windows had not held; the arrays are now the kit's VIA78
+repeated, whose M7 pad ends 11 nm past the last cut (commit ``370f8e0``).
+The whole sign-off run of the top on the flow of commit ``87aee0b`` then
+passed DRC on its 252 windows and read::
+
+    OPEN  ir           0 of 2 items passed, 789 s
+            fail drop/VDD: 3.38 % (at most 2), 21.3 mV at u_slice1 (191.218, 100.128)
+            fail drop/VSS: 3.4173 % (at most 2), 21.5 mV at u_slice1 (190.985, 99.908)
+    PASS  drc          3 of 3 items passed, 1312 s
+    PASS  routing      6 of 6 items passed, 802 s
+
+These lie 0.06 and 0.02 points above the study's figures, on a top that
+also has the clock branches and the filled bank stacks; that difference was
+not analysed. The worst spot is the same strap middle.
+The partition was not changed, so the top's share stays open, with the
+partition straps of the section above as its cause.
 
 Not run
 -------
