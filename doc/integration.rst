@@ -73,7 +73,7 @@ Supply
 10.56 um, with VSS centred at x = 2.000 + 10.56 *i* um (*i* = 0 to 27) and VDD
 at x = 7.280 + 10.56 *i* um (*i* = 0 to 26). Below them lie M8 straps of
 2.0 um, alternating between the nets every 3.024 um, the spine's M5 straps
-and the slices' M5 straps, which the mesh feeds through stacked vias. The fourth run of the first full pass drew 647.7 mW in
+and the slices' M5 straps, which the mesh feeds through stacked vias. The release 1.0 run drew 648.4 mW in
 the block, slices included, at the slow corner. Static IR drop is limited to
 3% per rail, of which 2.0% is the top's share and 1.0% the partition's
 (Specification, Power).
@@ -127,7 +127,8 @@ spine's registers hang on branches of that tree (Specification, Clocking).
 tree of its own, asynchronous to ``clk_core``.
 
 The figures below are flat timing of both levels at the slow corner on
-extracted parasitics (``make checks``, flow of commit ``dc0e270``). The block
+extracted parasitics (``make checks`` of the release 1.0 run, on the layouts
+of commit ``1f0d0ac``). The block
 is timed with a ``BUFx2_ASAP7_75t_R`` driving each input, the clock pins
 included, which gives 24.6 ps rising and 20.7 ps falling at ``clk_core`` at
 the slow corner (measured on the flow of commit ``9da18e5``, whose H-tree
@@ -141,19 +142,19 @@ root is the same). The slow timing model gives the pin 2.55 fF.
      - Measured
    * - insertion delay, ``clk_core`` pin to the latest register
      - 595 ps
-     - 581.1 ps
+     - 591.2 ps
    * - earliest register
      -
-     - 526.3 ps
+     - 523.1 ps
    * - tap arrival at the four slice clock pins
      -
-     - 189.6 to 193.3 ps
+     - 197.5 to 203.3 ps
    * - tap arrival spread
      - 20 ps
-     - 3.7 ps
+     - 5.8 ps
    * - skew across the hierarchy
      - 100 ps
-     - 54.7 ps
+     - 68.2 ps
    * - clock latency in the slice, from its own pin
      -
      - 357 to 392 ps
@@ -300,7 +301,11 @@ record Partition budgets, on the layouts of the top's flow at commit
 budgets derived from it are listed beside it. They are not in the
 constraints, because the partition's ECO did not close its route with the
 report outputs' early budget below 0 (specification, Port budgets). The flat
-slack and the slice's share come from the same flat timing run.
+slack and the slice's share come from the same flat timing run. They were
+not measured again on the layouts of release 1.0, whose top has a new power
+grid, ECO rounds and scan order, and whose scan inputs take 318 ps in the
+function mode in place of 364 ps; ``make flat-budgets`` measures them on
+any sign-off run's folder.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +374,8 @@ Open items
 ----------
 
 Every miss that stands in ``signoff/pending`` is listed here with its figure
-from the sign-off runs and ``make checks`` on the flow of commit ``dc0e270``.
+from the release 1.0 run (``runs/release_1_0.rst``): the sign-off runs of
+both levels and ``make checks`` on the layouts of commit ``1f0d0ac``.
 
 .. list-table::
    :header-rows: 1
@@ -377,21 +383,21 @@ from the sign-off runs and ``make checks`` on the flow of commit ``dc0e270``.
    * - Item
      - Figure
    * - ``dta:ir:drop/VDD``
-     - 5.39% (33.9 mV) against the top's share of 2.0%, at ``u_slice1``
+     - 3.38% (21.3 mV) against the top's share of 2.0%, at ``u_slice1``
    * - ``dta:ir:drop/VSS``
-     - 5.71% (36.0 mV) against 2.0%, at ``u_slice1``
-   * - ``dta:slack:hold/func/FF``, ``dta:slack:hold/shift/FF``
-     - -8.0 ps on one endpoint, a landing buffer register into the report
-       queue macro's write data, at the fast corner
-   * - ``dta_hold_buffer_area``
-     - hold cells are 8.3% of the top's cell area (slice 5.5%), against 8%
-   * - ``dta_flat_setup``
-     - -6.5 ps in flat timing, function mode, slow corner, from the
-       ``scan_in`` ports to the slices' idle scan inputs
+     - 3.42% (21.5 mV) against 2.0%, at ``u_slice1``
    * - ``dta_flat_hold``
-     - -7.3 ps in flat timing, fast corner
+     - -6.4 ps in flat timing, fast corner, on the top's ``rpt_data``
+       outputs, whose budget reference flat timing takes from the mean
+       clock arrival of every register in the flat netlist; the top's
+       sign-off meets them
    * - ``dta_ir_drop_sum``
-     - slice 0.26% and top 5.71%, 5.97% against 3%
+     - slice 0.26% and top 3.42%, 3.67% against 3%
    * - ``dta_rebudget``
      - the budgets derived from flat timing are not in the slice's
        constraints (Partition budgets above)
+
+The drop is highest at the middle of the partitions' 0.12 um M5 straps,
+where sign-off's analysis draws each partition's current. The chip should
+expect the partitions' straps to be the limit of the supply, and the bump
+plan above to be needed in full.

@@ -143,3 +143,35 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0
      - 103,662 (86%, slices included)
+   * - `Release 1.0, first run <release_1_0.rst>`_
+     - b9be3c7
+     - ``dta_slice``, ``dta``
+     - clean-checkout ``make signoff`` with the release bars, the flow of
+       ``dc0e270`` repeated; slice passed, top failed on IR drop and hold
+     - +19.9 (slice), +27.6 (top)
+     - 0
+     - +10.9 (slice), -8.0 (top)
+     - 0
+     - 0
+     - 13,270 (slice), 103,662 (top)
+   * - `Top IR drop, in the flow <top_ir.rst>`_
+     - 87aee0b
+     - ``dta``
+     - GDS and a whole sign-off run with ``--record``, open on IR drop,
+       gate-level runs failed with seed 3
+     - +22.3
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 103,634 (86%, slices included)
+   * - `Release 1.0 <release_1_0.rst>`_
+     - 1f0d0ac
+     - ``dta_slice``, ``dta``
+     - clean-checkout ``make signoff`` with the release bars
+     - +19.9 (slice), +22.3 (top)
+     - 0
+     - +10.9 (slice), +3.7 (top)
+     - 0
+     - 0
+     - 13,270 (slice), 103,634 (top)

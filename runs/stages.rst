@@ -1,7 +1,7 @@
 Stages of the latest flow run
 =============================
 
-This file is written by scripts/stage_table.py from the flow's logs of commit ``cdf873b``.
+This file is written by scripts/stage_table.py from the flow's logs of commit ``1f0d0ac``.
 Slack is the flow's own at the slow corner in ps, and hold is at the slow and fast
 corners from the global route on. The detailed route's slack is on extracted wires,
 before the ECO. Overflow is the global route's, violations are the router's at the end
@@ -61,41 +61,41 @@ An empty cell is a figure that the stage does not report.
      - 13,270 (56%)
    * - ``dta``
      - placement
-     - 80.43
+     - 38.96
      - 0.00
-     - 3.60
+     - 4.36
      -
      -
-     - 102,897 (86%)
+     - 102,896 (86%)
    * - ``dta``
      - clock tree
-     - 38.86
+     - 11.06
      - 0.00
-     - 13.33
+     - 13.89
      -
      -
-     - 103,062 (86%)
+     - 103,121 (86%)
    * - ``dta``
      - global route
-     - 7.23
+     - 2.80
      - 0.00
-     - 2.78
+     - 5.25
      - 0
      -
      -
    * - ``dta``
      - detailed route
-     - 15.19
+     - -1.11
      -
-     - -0.43
+     - 5.33
      -
      - 0
-     - 103,666 (86%)
+     - 103,577 (86%)
    * - ``dta``
      - ECO
-     - 5.88
+     - 16.71
      - 0.00
-     - -0.37
+     - 5.33
      -
      - 0
-     - 103,675 (86%)
+     - 103,634 (86%)
