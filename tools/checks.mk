@@ -2,15 +2,17 @@
 flat_mode = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
 flat_inputs = $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(call spef,dta,$(1)) $(call spef,dta_slice,$(1))
+# the top's hand-off constraints of a mode, written with its views
+flat_sdc = $(TOP)/dta_$(1).sdc
 
-flat_sources = scripts/flat_read.tcl constraints/dta.func.sdc constraints/dta.func_scan.sdc constraints/dta.shift.sdc \
-	constraints/dta.common.sdc $(wildcard $(call flat_inputs,SS) $(call flat_inputs,FF))
+flat_sources = scripts/flat_read.tcl $(wildcard $(call flat_sdc,func) $(call flat_sdc,shift) \
+	$(call flat_inputs,SS) $(call flat_inputs,FF))
 
 # one session: script, mode, corner
 define flat_session
-@$(call require,$(call flat_inputs,$(3)))
+@$(call require,$(call flat_inputs,$(3)) $(call flat_sdc,$(2)))
 @mkdir -p $(@D)
-FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(@D) \
+FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(@D) TOP_SDC=$(call flat_sdc,$(2)) \
 SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 SLICE_SPEF=$(call spef,dta_slice,$(3)) TOP_SPEF=$(call spef,dta,$(3)) \
 	$(RUN) laypnr -threads $(THREADS) -exit $(1) > $(basename $@).log 2>&1 \
