@@ -23,10 +23,13 @@ foreach slice $slices {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
 
-# the port budgets follow the built tree, as at sign-off
+# the top's hand-off constraints of the mode, as the chip reads them
+# the flow writes them with the top's views, after the built tree: each port
+# budget counts from the register whose clock arrival is the mean of the top's
+# own registers, as at the top's sign-off. Its source constraints, read here,
+# would take that mean over every register of the flat netlist, the
+# partitions' too, and put the reference 69 ps later (release 1.0), which no
+# level's sign-off or hand-off uses.
 set ::clock_tree_built 1
-read_sdc constraints/dta.$mode.sdc
-if {$mode eq "func"} {
-  read_sdc constraints/dta.func_scan.sdc
-}
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -62,8 +62,11 @@ unset_timing_derate
 set latest -1e30
 set earliest 1e30
 set registers 0
+# memories are no sinks of the tree and are left out, as sign-off leaves
+# macros out. The session reads no LEF, so they are found by their Liberty.
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival > $latest} {
     set latest $arrival
