@@ -250,6 +250,8 @@ module dta_tb;
     else begin
       $display("%s: %0d errors", test_name, errors);
       $display("BENCH FAIL");
+      // a failed run also ends with a nonzero exit status
+      $fatal(1, "%s failed", test_name);
     end
     finished = 1'b1;
     clocks_running = 1'b0;
