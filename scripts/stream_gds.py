@@ -28,10 +28,27 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 
+# a block's stream names its via cells as this DEF names its own, and a via
+# of the same name can differ: the slice's rail via VIA45_1_2_58_58 has a
+# 0.408 um M5 pad under its wide straps, the spine's one of 0.12 um. Merged
+# under one name, the slice's cell took the spine's place and shorted VDD to
+# VSS across the spine's strap pairs. Each block's via cells therefore take
+# the block's name as a prefix before the merge.
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-for path in kit_layouts + blocks:
+for path in kit_layouts:
     layout.read(path, merge)
+for path in blocks:
+    block = pya.Layout()
+    block.read(path)
+    name = block.top_cell().name
+    for cell in block.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = f"{name}_{cell.name}"
+    renamed = f"{out}.{name}.gds"
+    block.write(renamed)
+    layout.read(renamed, merge)
+    os.remove(renamed)
 
 # keep the design's own tree and nothing else that the cell libraries brought
 result = pya.Layout()
