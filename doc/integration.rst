@@ -30,7 +30,7 @@ Outline and pins
      - 119.232 x 200.07
      - M1 to M5
      - west edge, on M4
-     - M5 straps, 0.12 um wide, one of each net every 2.112 um
+     - M5 straps, 0.408 um wide, 39 of each net, placed by column (LEF)
 
 The core equals the die at both levels, and both outlines are fixed since
 RTL freeze. Every signal pin of ``dta`` lies within the spine, between
@@ -73,7 +73,8 @@ Supply
 10.56 um, with VSS centred at x = 2.000 + 10.56 *i* um (*i* = 0 to 27) and VDD
 at x = 7.280 + 10.56 *i* um (*i* = 0 to 26). Below them lie M8 straps of
 2.0 um, alternating between the nets every 3.024 um, the spine's M5 straps
-and the slices' M5 straps, which the mesh feeds through stacked vias. The release 1.0 run drew 648.4 mW in
+and the slices' M5 straps, which the mesh feeds through stacked vias, three
+columns on each slice strap. The release 1.0 run drew 648.4 mW in
 the block, slices included, at the slow corner. Static IR drop is limited to
 3% per rail, of which 2.0% is the top's share and 1.0% the partition's
 (Specification, Power).

@@ -872,14 +872,19 @@ therefore 32 um, about 1,380 tracks, and a trial global route of it has no
 overflow.
 
 The first detailed route showed violations at the gap's mouths, for two
-reasons that the floorplan now removes. A key macro has 302 of its 534
-signal pins in its lowest 10 um, so the south macros are turned over north
-to south (the west key column R180, the others MX, each keeping the side
-its pins face), and their pin-dense ends face the gap. The rows inside the
-gap of the west key column are cut, except within 2 um of each end, so that
-the via stacks from the rails to the straps stay out of the crossing wires'
-path. Placement pads every cell by one site and is driven by routability as
-well as timing.
+reasons that the floorplan now removes. A key macro has 302 of its 534 signal
+pins in its lowest 10 um, so the south macros are turned over north to south
+(the west key column R180, the others MX, each keeping the side its pins
+face), and their pin-dense ends face the gap. The rows inside the gap of the
+west key column are cut, except within 2 um of each end, so that the via
+stacks from the rails to the straps stay out of the crossing wires' path.
+Placement pads every cell by one site and is driven by routability as well as
+timing. With the 0.408 um straps of the Power section, the router left
+violations at the same corners, where placement had packed cells up to the pin
+edges, so placement now fills the corners where macro pins face the gap to
+half its density at most. The router keeps off a 60 nm strip of M5 inside each
+macro pin edge, so that no via lands on a pin from above with its M4 pad
+inside the macro.
 
 Channels A and B are 15 um wide. They must be at least 14 um, because rows
 narrower than that beside a macro get no tap cells. Tap cells stand every
@@ -956,46 +961,58 @@ rails these points stand for a bump array and a redistribution layer above
 M9, not for bumps alone.
 
 Sign-off's drop analysis draws a partition's current at the middle of each of
-its M5 supply straps. With one M8 pair every 10.08 um straddling that point
-and single-column stacks of 7 cuts, the first full pass read 5.39% on VDD and
-5.71% on VSS, of which the 0.12 um strap between the middle and the nearest
-stack took about half and the stack's cuts about 40% (run record Top IR
-drop). The M8 straps now alternate between the nets every 3.024 um, 2.0 um
-wide and 1.024 um apart (the deck's spacing beside a wide M8 strap is
-1.0 um), so *f* is about 0.33 on M8. The middle of each slice row lies in the
-gap between a VDD and a VSS strap, and the die centre, 17.5 pitches away, in a
-gap too, which leaves the clock bar its M6 tracks. Over the partitions and
-the report queue banks each stack fills its M8 strap: single V5 and V6 cuts
-0.128 um apart (15 rows, for the deck's 45 nm V6 spacing) and 25 V7 cuts
-80 nm apart on one 32 nm M7 pad, so that the nearest cut lies about 0.6 um
-from a strap's middle. Over the rest of the spine each stack keeps one
-column of at most 7 cuts 80 nm apart, within the 640 nm limit on the height
-of an M6 pad.
+its M5 supply straps, an equal share on each. With one M8 pair every
+10.08 um straddling that point and single-column stacks of 7 cuts, the first
+full pass read 5.39% on VDD and 5.71% on VSS, of which the 0.12 um strap
+between the middle and the nearest stack took about half and the stack's
+cuts about 40% (run record Top IR drop). The M8 straps now alternate between
+the nets every 3.024 um, 2.0 um wide and 1.024 um apart (the deck's spacing
+beside a wide M8 strap is 1.0 um), so *f* is about 0.33 on M8. The middle of
+each slice row lies in the gap between a VDD and a VSS strap, and the die
+centre, 17.5 pitches away, in a gap too, which leaves the clock bar its M6
+tracks. Over the spine each stack keeps one column of at most 7 cuts 80 nm
+apart, within the 640 nm limit on the height of an M6 pad. Over the report
+queue banks each stack fills its M8 strap with single V5 and V6 cuts
+0.128 um apart and 25 V7 cuts 80 nm apart on one 32 nm M7 pad.
 
-The top's whole sign-off run on the flow of commit ``87aee0b`` read 3.38% on
-VDD and 3.42% on VSS so, against its share of 2.0%.
-The rest lies in the 0.12 um partition strap and the single column of cuts
-that it takes: the study in the run record found that straps of 0.312 um
-would bring the top to 1.98%, and the partition as floorplanned did not
-route with them, so the share stays open.
+With those changes and the partition's first straps, one 0.12 um strap of
+each net every 2.112 um and one column of cuts on each, the top read 3.38%
+on VDD and 3.42% on VSS (release 1.0). The partition's straps are therefore
+0.408 um wide, the widest on the kit's M5 width table within the deck's
+0.48 um, centred 0.096 um past a multiple of 0.192 um, and the top lands
+three columns of stacks on each, at its centre and 0.192 um to either side,
+all between reserved M7 tracks. Each stack fills its M8 strap with single V5
+and V6 cuts 0.096 um apart (19 rows) and 25 V7 cuts 80 nm apart on one M7
+pad. A model of one strap, fitted to the study's three strap widths within
+0.1 mV, gave 1.69% with 39 pairs of such straps.
 
-The partition meets its 1.0% with its M1 and M2 rails and its M5 straps,
-one 0.12 um strap of each net every 2.112 um, placed between the reserved
-M7 tracks. The top's mesh feeds them through stacked vias on free M7
-tracks. A state macro draws 22.6 uA/um2, 3.4 times the slice average, so the
-straps over the state macros are the first place to widen if the first IR
-analysis shows the partition's share exceeded there.
+The partition meets its 1.0% with its M1 and M2 rails and its 39 pairs of
+M5 straps, a VSS strap and a VDD strap 0.576 um east of it. Wide straps
+take M5 tracks, the only layer over the macros, so the pairs stand where the
+partition routed with 0.12 um straps left M5 free: 13 pairs 1.152 um apart
+over the east key column (under 8% of M5 used there), 8 and 7 pairs 1.92 um
+apart over the column of way 4 and the west key column (under 20% away from
+the pin edge), 4 pairs 4.608 um apart in the interface region, 3 over the
+state columns, whose rows between the macros used 40 to 60%, and 2 in each
+channel, which used 40 to 80% where it opens into the gap. No strap stands
+within 1.4 um of a macro pin edge, and every row has a strap of each net
+within 7 um, which its rails span with under 0.3% of drop.
 
-The macros' M4 supply pins join the straps through M4 to M5 vias. A via whose
-M4 pad would end less than 40 nm from a macro signal pin on the same track is
-moved along the supply pin until the gap is 40 nm. The stream holds the pad
+The macros' M4 supply pins join the straps through three single cuts of the
+kit's VIA45 at each crossing, at the strap's centre and 0.192 um to either
+side. pdngen's arrays there take the 96 nm height of the pin for their M4 pad,
+which the deck forbids (M4.W.3, a height that is an even multiple of 24 nm)
+since the stream does not draw the macro's pin. A cut whose M4 pad would end
+less than 40 nm from a macro signal pin on the same track gives way to one
+placed on the same supply pin 40 nm from that pin. The stream holds the pad
 but not the macro's pins, and the router does not report the short gap,
 because in the macro's abstract the supply pin itself ends 24 nm from the
 signal pin.
 
-The spine carries the same M5 straps as the partitions. The four report
-queue macros draw about 60 uA per um2, so each has its own M5 straps every
-0.576 um over its M4 supply pins, with stacks up to the M8 straps.
+The spine keeps the first pattern of 0.12 um M5 straps, one of each net every
+2.112 um. The four report queue macros draw about 60 uA per um2, so each has
+its own M5 straps every 0.576 um over its M4 supply pins, with stacks up to
+the M8 straps.
 
 Scan and test
 -------------

@@ -33,18 +33,18 @@ add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions join the mesh from their M5 straps
-# over a partition the stacks fill each M8 strap: the V5 and V6 cuts are
-# single vias 0.128 um apart (two M6 tracks, for the 45 nm V6 spacing), and the
-# V7 cuts stand 80 nm apart on one M7 pad, so that the nearest cut lies about
-# 0.6 um from a strap's middle, and the cuts near it carry the current in
-# parallel. The V7 array is the kit's VIA78 repeated, whose M7 pad ends 11 nm
-# past the last cut as the deck asks (V7.M7.EN.1): the via that pdngen
-# generated for the 2.0 um strap ended its M7 pad flush with the end cuts, and
-# the deck marked 420 of them. The 7-cut stacks of the first full pass put 13.7 mV of the 33.9 mV
-# drop in the cuts.
-define_pdn_grid -name slices -macro -cells dta_slice -grid_over_pg_pins
-add_pdn_connect -grid slices -layers {M5 M8} -max_columns 1 -cut_pitch 0.08 -fixed_vias {VIA78} \
-  -split_cuts {M6 0.128}
+# over a partition the stacks fill each M8 strap. The V5 and V6 cuts are
+# single vias 0.096 um apart, which keeps the 45 nm V6 spacing and 64 nm
+# between their M6 pads, and the V7 cuts stand 80 nm apart on one M7
+# pad, so that the cuts near a strap's middle carry its current in parallel.
+# The V7 array repeats the kit's VIA78 on an M7 pad that ends 11 nm past the
+# last cut, as the deck asks (V7.M7.EN.1): the via that pdngen generated for
+# the 2.0 um strap ended its M7 pad flush with the end cuts, and the deck
+# marked 420 of them. Each of the partition's 0.408 um straps takes three
+# columns of stacks, at its centre and 0.192 um to either side, each 0.096 um
+# past a multiple of 0.192 um, between two reserved M7 tracks. pdngen centres
+# its vias on a strap and gives no such columns, so the stacks are drawn
+# after it has run.
 
 # report queue banks
 # dense M5 straps over each bank carry its current to the stacks, which fill
@@ -58,6 +58,96 @@ foreach {name orient offset} {banks_r0 R0 0.128 banks_my MY 0.0} {
 }
 
 pdngen
+
+# the stacks over the partitions, in database units (nm): V5 cuts are 24 nm
+# wide, V7 cuts 32 nm, and a V7 cut keeps 24 nm inside its M8 strap and 11 nm
+# inside its M7 pad
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set cut_pitch [ord::microns_to_dbu 0.096]
+set cut_margin [ord::microns_to_dbu 0.104]
+set column_pitch [ord::microns_to_dbu 0.192]
+set column_offset [ord::microns_to_dbu 0.096]
+set via56 [$tech findVia VIA56]
+set via67 [$tech findVia VIA67]
+set via78 [$tech findVia VIA78]
+set m6 [$tech findLayer M6]
+set stacks 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  set m8 {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        lappend m8 [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "dta_slice"} {
+      continue
+    }
+    set outline [$inst getBBox]
+    set mirrored [expr {[$inst getOrient] eq "MY"}]
+    foreach pin [[$master findMTerm $name] getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        if {$mirrored} {
+          set left [expr {[$outline xMax] - [$shape xMax]}]
+          set right [expr {[$outline xMax] - [$shape xMin]}]
+        } else {
+          set left [expr {[$outline xMin] + [$shape xMin]}]
+          set right [expr {[$outline xMin] + [$shape xMax]}]
+        }
+        set bottom [expr {[$outline yMin] + [$shape yMin]}]
+        set top [expr {[$outline yMin] + [$shape yMax]}]
+        # free-track columns whose V5 cut lies on the strap
+        set columns {}
+        set x [expr {$column_offset + $column_pitch * ceil(double($left - $column_offset) / $column_pitch)}]
+        for {} {$x + 12 <= $right} {set x [expr {$x + $column_pitch}]} {
+          if {$x - 12 >= $left} {
+            lappend columns [expr {int($x)}]
+          }
+        }
+        foreach strap $m8 {
+          lassign $strap low high
+          if {$low < $bottom || $high > $top} {
+            continue
+          }
+          set rows [expr {($high - $low - 2 * $cut_margin) / $cut_pitch + 1}]
+          set first [expr {($low + $high) / 2 - ($rows - 1) * $cut_pitch / 2}]
+          set cuts [expr {($high - $low - 2 * 24 - 32) / 80 + 1}]
+          foreach x $columns {
+            for {set row 0} {$row < $rows} {incr row} {
+              set y [expr {$first + $row * $cut_pitch}]
+              odb::dbSBox_create $swire $via56 $x $y STRIPE
+              odb::dbSBox_create $swire $via67 $x $y STRIPE
+              # the two vias' M6 pads are short of the layer's minimum area.
+              # pdngen draws a 54 nm square, which needs 72 nm to the next
+              # (the spacing of M6 over 33 nm wide), so each stack gets a pad
+              # of the minimum width, 70 by 32 nm, which needs 32 nm
+              odb::dbSBox_create $swire $m6 [expr {$x - 35}] [expr {$y - 16}] [expr {$x + 35}] [expr {$y + 16}] DRCFILL
+            }
+            # the V7 cuts on one M7 pad that runs the strap's width
+            set y [expr {($low + $high) / 2 - ($cuts - 1) * 40}]
+            for {set cut 0} {$cut < $cuts} {incr cut} {
+              odb::dbSBox_create $swire $via78 $x [expr {$y + $cut * 80}] STRIPE
+            }
+            odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x - 16}] [expr {$y - 27}] \
+              [expr {$x + 16}] [expr {$y + ($cuts - 1) * 80 + 27}] STRIPE
+            incr stacks
+          }
+        }
+      }
+    }
+  }
+}
+puts "stacks over the partitions: $stacks"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
