@@ -128,8 +128,9 @@ spine's registers hang on branches of that tree (Specification, Clocking).
 tree of its own, asynchronous to ``clk_core``.
 
 The figures below are flat timing of both levels at the slow corner on
-extracted parasitics (``make checks`` of the release 1.0 run, on the layouts
-of commit ``1f0d0ac``). The block
+extracted parasitics (``make checks`` on the layouts of the flow of commit
+``c95067e``, after release 1.0; the slice's own latency is from the release
+1.0 run and was not measured again). The block
 is timed with a ``BUFx2_ASAP7_75t_R`` driving each input, the clock pins
 included, which gives 24.6 ps rising and 20.7 ps falling at ``clk_core`` at
 the slow corner (measured on the flow of commit ``9da18e5``, whose H-tree
@@ -143,19 +144,19 @@ root is the same). The slow timing model gives the pin 2.55 fF.
      - Measured
    * - insertion delay, ``clk_core`` pin to the latest register
      - 595 ps
-     - 591.2 ps
+     - 570.2 ps
    * - earliest register
      -
-     - 523.1 ps
+     - 494.9 ps
    * - tap arrival at the four slice clock pins
      -
-     - 197.5 to 203.3 ps
+     - 196.0 to 203.9 ps
    * - tap arrival spread
      - 20 ps
-     - 5.8 ps
+     - 7.9 ps
    * - skew across the hierarchy
      - 100 ps
-     - 68.2 ps
+     - 79.6 ps
    * - clock latency in the slice, from its own pin
      -
      - 357 to 392 ps
@@ -298,15 +299,15 @@ counted from the mean clock arrival at the copy's registers. The partition's
 constraints give the spine 600 ps late and 0 ps early on every interface.
 The spine's real share was measured in flat timing of both levels (run
 record Partition budgets, on the layouts of the top's flow at commit
-``724d603`` before its 20 ps routing allowance), at the worst of the four copies and both corners, and the
-budgets derived from it are listed beside it. They are not in the
-constraints, because the partition's ECO did not close its route with the
-report outputs' early budget below 0 (specification, Port budgets). The flat
-slack and the slice's share come from the same flat timing run. They were
-not measured again on the layouts of release 1.0, whose top has a new power
-grid, ECO rounds and scan order, and whose scan inputs take 318 ps in the
-function mode in place of 364 ps; ``make flat-budgets`` measures them on
-any sign-off run's folder.
+``724d603`` before its 20 ps routing allowance), at the worst of the four
+copies and both corners, and the budgets derived from it are listed beside
+it. They are not in the constraints, because the partition's ECO did not
+close its route with the report outputs' early budget below 0
+(specification, Port budgets). The flat slack and the slice's share come
+from the same flat timing run. They were not measured again on the layouts
+of release 1.0 or after it, whose top has a new power grid, ECO rounds and
+scan order, and whose scan inputs take 318 ps in the function mode in place
+of 364 ps; ``make flat-budgets`` measures them on any sign-off run's folder.
 
 .. list-table::
    :header-rows: 1
@@ -375,30 +376,22 @@ Open items
 ----------
 
 Every miss that stands in ``signoff/pending`` is listed here with its figure
-from the release 1.0 run (``runs/release_1_0.rst``): the sign-off runs of
-both levels and ``make checks`` on the layouts of commit ``1f0d0ac``.
+from the runs on the flow of commit ``c95067e`` (``runs/top_ir.rst``,
+Wide partition straps): the sign-off runs of both levels, which passed, and
+``make checks``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - ``dta:ir:drop/VDD``
-     - 3.38% (21.3 mV) against the top's share of 2.0%, at ``u_slice1``
-   * - ``dta:ir:drop/VSS``
-     - 3.42% (21.5 mV) against 2.0%, at ``u_slice1``
-   * - ``dta_flat_hold``
-     - -6.4 ps in flat timing, fast corner, on the top's ``rpt_data``
-       outputs, whose budget reference flat timing takes from the mean
-       clock arrival of every register in the flat netlist; the top's
-       sign-off meets them
-   * - ``dta_ir_drop_sum``
-     - slice 0.26% and top 3.42%, 3.67% against 3%
+   * - ``dta_hold_buffer_area``
+     - the top's hold buffers take 8.5% of its cell area against 8%
    * - ``dta_rebudget``
      - the budgets derived from flat timing are not in the slice's
        constraints (Partition budgets above)
 
-The drop is highest at the middle of the partitions' 0.12 um M5 straps,
-where sign-off's analysis draws each partition's current. The chip should
-expect the partitions' straps to be the limit of the supply, and the bump
-plan above to be needed in full.
+The top's static drop is 1.91% on VDD, at the middle of the partitions' M5
+straps, where sign-off's analysis draws each partition's current, within
+the top's 2.0% by 0.6 mV. The chip should expect the partitions' straps to
+be the limit of the supply, and the bump plan above to be needed in full.

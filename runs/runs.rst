@@ -175,3 +175,13 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0
      - 13,270 (slice), 103,634 (top)
+   * - `Wide partition straps <top_ir.rst>`_
+     - c95067e
+     - ``dta_slice``, ``dta``
+     - GDS and whole sign-off runs with ``--record``, both passed
+     - +12.4 (slice), +17.2 (top)
+     - 0
+     - +8.6 (slice), +5.4 (top)
+     - 0
+     - 0
+     - 13,303 (slice), 103,719 (top)

@@ -1,7 +1,7 @@
 Stages of the latest flow run
 =============================
 
-This file is written by scripts/stage_table.py from the flow's logs of commit ``1f0d0ac``.
+This file is written by scripts/stage_table.py from the flow's logs of commit ``c95067e``.
 Slack is the flow's own at the slow corner in ps, and hold is at the slow and fast
 corners from the global route on. The detailed route's slack is on extracted wires,
 before the ECO. Overflow is the global route's, violations are the router's at the end
@@ -21,81 +21,81 @@ An empty cell is a figure that the stage does not report.
      - Area (um2)
    * - ``dta_slice``
      - placement
-     - 43.24
+     - 42.62
      - 0.00
-     - 4.39
+     - 4.42
      -
      -
-     - 13,043 (55%)
+     - 12,995 (54%)
    * - ``dta_slice``
      - clock tree
-     - 20.17
+     - 25.37
      - 0.00
-     - 13.33
+     - 5.97
      -
      -
-     - 13,090 (55%)
+     - 13,091 (55%)
    * - ``dta_slice``
      - global route
-     - 20.72
-     - 0.00
-     - -9.46
+     - -4.16
+     - -4.16
+     - 4.35
      - 0
      -
      -
    * - ``dta_slice``
      - detailed route
-     - 12.89
+     - 15.21
      -
-     - 2.52
+     - 2.58
      -
      - 0
-     - 13,245 (56%)
+     - 13,252 (56%)
    * - ``dta_slice``
      - ECO
-     - 12.89
+     - 15.21
      - 0.00
-     - 11.72
+     - 7.28
      -
      - 0
-     - 13,270 (56%)
+     - 13,303 (56%)
    * - ``dta``
      - placement
-     - 38.96
+     - 57.05
      - 0.00
-     - 4.36
+     - 3.64
      -
      -
-     - 102,896 (86%)
+     - 102,914 (86%)
    * - ``dta``
      - clock tree
-     - 11.06
+     - 9.11
      - 0.00
-     - 13.89
+     - 13.91
      -
      -
-     - 103,121 (86%)
+     - 103,091 (86%)
    * - ``dta``
      - global route
-     - 2.80
+     - 9.92
      - 0.00
-     - 5.25
+     - 6.40
      - 0
      -
      -
    * - ``dta``
      - detailed route
-     - -1.11
+     - -4.60
      -
-     - 5.33
+     - 6.06
      -
      - 0
-     - 103,577 (86%)
+     - 103,686 (86%)
    * - ``dta``
      - ECO
-     - 16.71
+     - 12.96
      - 0.00
-     - 5.33
+     - 6.65
      -
      - 0
-     - 103,634 (86%)
+     - 103,719 (86%)
