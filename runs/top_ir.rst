@@ -211,11 +211,11 @@ not analysed. The worst spot is the same strap middle.
 The partition was not changed, so the top's share stays open, with the
 partition straps of the section above as its cause.
 
-Not run
--------
+Not run in the study
+--------------------
 
 Only the ir, drc, lvs, routing, slack and electrical checks of sign-off ran
-on this layout, and the power check with the ir check. Clocks, equivalence,
+on the study's layout, and the power check with the ir check. Clocks, equivalence,
 the gate-level runs and the other checks did not, and the project's own
 checks (``make checks``) did not either. The committed partition was not
 rebuilt. The partition's power for the top's analysis came from a partial
@@ -223,3 +223,179 @@ sign-off run of the partition (power and lvs) on the fourth run's layout,
 151.2 mW as before. The DRC deck sampled a fifth of the die. The 0.408 um
 case was run on VDD only. The 2-column stacks that a 0.216 um strap centred
 on a reserved M7 track would allow were not built.
+
+Wide partition straps
+---------------------
+
+After release 1.0 the partition's straps were widened, and moved, in its grid
+stage (``flow/dta_slice/pdn.tcl``), and the top lands three columns of
+stacks on each of them (``flow/dta/pdn.tcl``). The record check of the
+partition's sign-off holds these figures now (``runs/signoff.csv``).
+
+Cause and fix
+~~~~~~~~~~~~~
+
+Sign-off's analysis draws an equal share of the partition's current at the
+middle of each of its straps (4.1 to 4.8 mA read on the VDD straps of
+``u_slice1`` in the release run), so each strap must be strong, not some.
+``scripts/strap_ladder.py``, a resistor ladder of one strap fitted to the
+study above (0.03 points from each of its four widths), split the release
+figure of 3.38% into the 0.12 um strap from the middle to the cuts, the
+single column of cuts, and about 0.5% in the mesh. The deck's M5.AUX.3 marks
+every bend of an M5 shape, so a strap cannot be widened near its middle
+alone, and the kit's widest M5 within the deck's 0.48 um is 0.408 um. The
+straps are therefore 0.408 um wide for their whole length, centred 0.096 um
+past a multiple of 0.192 um, so that three columns of stacks, at the centre
+and 0.192 um to either side, stand between the top's reserved M7 tracks.
+With the V5 and V6 cuts 0.096 um apart, the model gave 1.69% for 39 pairs.
+
+Wide straps take M5, the only routing layer over the macros. The pairs were
+placed where the partition of release 1.0 used little of it: in its final
+DEF the wires took under 8% of M5 over the east key column, under 20% over
+the column of way 4 and the west key column away from the pin edge, 40 to
+60% in the rows between the state macros, and 40 to 80% in the channels
+where they open into the gap. The pairs are 13 over the east key column,
+8 and 7 over the column of way 4 and the west key column, 3 over the state
+columns, 2 in each channel and 4 in the interface region, none within
+1.4 um of a macro pin edge.
+
+Tries
+~~~~~
+
+Each try ran the partition's flow from its grid stage at 8 threads. The first
+three were judged at detailed route, where they stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition grid
+     - Global route
+     - Detailed route
+   * - release 1.0: 57 pairs of 0.12 um, every 2.112 um
+     - no overflow; tightest 120% at (59.3, 82.1)
+     - no violation
+   * - 57 pairs of 0.312 um every 2.112 um, rail vias up to three columns
+     - no overflow after 36 extra passes; tightest 132% at (68.4, 66.1),
+       M5 capacity 24% lower
+     - 2,462 left, M2 to M4, in channel A at x 55 to 71 um, y 60 to 92 um
+   * - 46 pairs of 0.408 um, 1.536 um apart over the key columns and way 4,
+       7 over the state columns, rail vias of two columns
+     - no overflow; tightest 119%
+     - 1,296 left, on V4 and M5 at the corners of the west key macros
+       facing the gap
+   * - 39 pairs placed by M5 use, as above
+     - no overflow; tightest 120% at (57.0, 114.0), 5.7% of the die over
+       100% (6.6% in release 1.0)
+     - 893 left at the same corners
+   * - and placement filling four corners to half its density
+     - no overflow; tightest 120%
+     - 2 left, on one net at the pins ``raddr_in[0]`` of the state macros
+       of way 1
+   * - and a 60 nm strip of M5 closed inside each macro pin edge
+     - no overflow; tightest 119% at (55.9, 83.2)
+     - no violation, and none after the ECO
+
+The two remaining violations came from a via dropped onto the pin from the
+M5 track just inside the macro's edge, whose M4 pad then lay inside the
+macro beside its supply pin. Rerouting that net alone, with the strip
+closed, left no violation, and the flow with the strip routed clean.
+
+At the top, the stacks over the partitions are drawn after pdngen, which
+centres its vias on a strap. The first top build gave each V5 and V6 cut the
+54 nm square M6 pad that pdngen draws; 0.096 um apart, these stood 42 nm
+apart where M6 wider than 33 nm needs 72 nm, and the router's check counted
+555,984 markers. The pads are now 70 by 32 nm, 64 nm apart, and the top
+routed with no violation.
+
+The first whole sign-off of the top then failed LVS with one short from VDD
+to VSS in the spine at (146.496, 308.880) um. The stream script merged the
+partition's GDS under the top's cell names, and both levels have a via
+``VIA45_1_2_58_58``: the partition's, under 0.408 um straps, has a 0.408 um
+M5 pad, the spine's a 0.12 um one, so the partition's cell replaced the
+spine's and bridged each spine strap pair. ``scripts/stream_gds.py`` now
+gives a block's via cells the block's name as a prefix before the merge.
+
+The next whole sign-off of the top failed DRC with 6,226 markers of M4.W.3
+(an M4 shape whose height is an even multiple of 24 nm) in ``u_slice2``.
+pdngen sizes each via onto a macro's 96 nm M4 supply pin to the overlap of
+strap and pin, and the stream draws that pad but not the macro's pin. Under
+0.12 um straps these vias had 24 nm pads; under 0.408 um straps they were
+arrays with 96 nm pads. The partition's own sign-off had passed its DRC on
+the fifth of its windows that it draws and held none of them. Each such via
+is now three of the kit's VIA45, whose M4 pad is 24 nm tall, at the strap's
+centre and 0.192 um to either side. The flow's KLayout deck was also run
+over the whole partition as a diagnosis (below).
+
+Results
+~~~~~~~
+
+The partition's whole sign-off run (``--record``) on this flow, with the
+single cuts onto the macros, gave SIGNOFF PASS (28 checks): setup +12.4 ps
+and hold +8.6 ps, 151.2 mW, and a drop of 0.60% within its 1.0% (0.26% with
+the 0.12 um straps), since the rows now run further to a strap. Its routed
+wire is 317,010 um against 324,889 um in release 1.0.
+
+The top's whole sign-off run (``--record``) on the same flow gave SIGNOFF
+PASS (29 checks): setup +17.2 ps, hold +5.4 ps, 648.4 mW, DRC clean on the
+252 of its 1,260 windows that it draws, and::
+
+    PASS  ir           2 of 2 items passed, 1184 s
+    u_slice1,VDD,M1,190.6920,100.1300,0.617961
+    u_slice0,VSS,M1,101.5920,99.9050,0.011590
+
+that is 1.91% (12.04 mV) on VDD at ``u_slice1`` and 1.84% (11.59 mV) on VSS
+at ``u_slice0``, against the top's 2.0%, and the one-strap model's 1.69%.
+The model takes no account of how the straps stand along the slice, and it
+was not fitted again. The two levels add up to 2.51% against 3% (``make
+checks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Flow of ``c95067e``
+   * - IR drop at the top, VDD / VSS
+     - 3.38% / 3.42%
+     - 1.91% / 1.84%
+   * - IR drop in the partition
+     - 0.26%
+     - 0.60%
+   * - both levels added
+     - 3.67%
+     - 2.51%
+   * - partition setup / hold (sign-off)
+     - +19.9 / +10.9 ps
+     - +12.4 / +8.6 ps
+   * - top setup / hold (sign-off)
+     - +22.3 / +3.7 ps
+     - +17.2 / +5.4 ps
+   * - partition routed wire
+     - 324,889 um
+     - 317,010 um
+   * - top hold buffers (``make checks``)
+     - 7.1% of cell area
+     - 8.5% (over the 8% target)
+
+The top's hold buffers grew from 7,118 to 8,213: its hold repair at global
+route found 1,732 endpoints against 931 and 751 before, most of the growth
+on ``u_slice1``'s report outputs into ``u_rpt_transport1`` (248 repaired
+endpoints against 11) and on the landing registers. This was not analysed
+further and stands in ``signoff/pending``.
+
+The flow's KLayout deck ran over the whole partition's GDS as a diagnosis.
+Over all layers it had not passed the front-end rules after 66 minutes and
+was stopped; over a copy of the GDS that holds only M2 to M9 and V2 to V8 it
+took 539 s and marked only rules that sign-off counts as broken by stock
+blocks too (V4.M5.AUX.2 12,276, M4.S.5 2,422, M4.S.3 36, M4.S.4 22,
+V2.M3.AUX.2 2, M5.S.5 2). M1, V0, V1 and the cells' layers were not
+checked by it.
+
+.. image:: dta_slice_straps.png
+   :width: 300
+
+``runs/dta_slice_straps.png`` shows the partition's 39 VDD (red) and 39 VSS
+(blue) straps over its macros, drawn by ``$PYTHON_EXE
+scripts/strap_picture.py --slice build/dta_slice/final.def --abstract
+build/dta_slice/dta_slice.lef --lef $FLOW_HOME/platforms/asap7/lef --out
+runs/dta_slice_straps.png --height 600``.
