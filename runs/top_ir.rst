@@ -262,8 +262,8 @@ columns, 2 in each channel and 4 in the interface region, none within
 Tries
 ~~~~~
 
-Each try ran the partition's flow from its grid stage at 8 threads. The first
-three were judged at detailed route, where they stopped.
+Each try ran the partition's flow from its grid stage at 8 threads and was
+judged at detailed route; the first four stopped there with violations left.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,11 @@ three were judged at detailed route, where they stopped.
        of way 1
    * - and a 60 nm strip of M5 closed inside each macro pin edge
      - no overflow; tightest 119% at (55.9, 83.2)
+     - no violation, and none after the ECO
+   * - and single cuts onto the macros' supply pins (below), the flow of
+       commit ``c95067e``
+     - no overflow; tightest 120% at (63.8, 66.1), 5.4% of the die over
+       100%
      - no violation, and none after the ECO
 
 The two remaining violations came from a via dropped onto the pin from the
