@@ -201,8 +201,11 @@ specification.
      - medium
      - None needed so far. The slice's IR check in the first full pass
        reads 0.26% (1.6 mV) with the straps as planned, since sign-off feeds
-       the partition along the whole of each M5 strap.
-     - the slice's IR drop in the first full pass
+       the partition along the whole of each M5 strap. With the 0.408 um
+       straps placed by column after release 1.0, three over the state
+       columns, it reads 0.60% (3.8 mV).
+     - the slice's IR drop in the first full pass and on the flow of commit
+       ``c95067e``
    * - V5. No supply path to the report queue macros
      - The plan gave the top only rails and the M8 and M9 mesh, which cannot
        reach both supply pins of a 64x64 macro.
