@@ -388,6 +388,19 @@ on ``u_slice1``'s report outputs into ``u_rpt_transport1`` (248 repaired
 endpoints against 11) and on the landing registers. This was not analysed
 further and stands in ``signoff/pending``.
 
+A clean clone of commit ``d58753b`` with an empty build folder then ran
+``taskset -c 0-11 make signoff CPUS=0-7 THREADS=8 SIGNOFF_FLAGS="--release
+-j 11"`` from 05:37 to 06:46 UTC on 2026-12-24. It rebuilt both levels from
+committed files (the same final DEFs as the runs above, byte for byte) and
+gave, under the release bars::
+
+    SIGNOFF PASS dta_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dta: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the record check within bounds of ``runs/signoff.csv`` at both levels.
+Its ``make checks`` gave the same figures as above, nine of ten passed and
+the top's hold buffers (8.52%) failed, so the target as a whole exited 1.
+
 The flow's KLayout deck ran over the whole partition's GDS as a diagnosis.
 Over all layers it had not passed the front-end rules after 66 minutes and
 was stopped; over a copy of the GDS that holds only M2 to M9 and V2 to V8 it
