@@ -7,6 +7,9 @@ set ::clock_tree_built 1
 read_sdc constraints/dta.func.sdc
 read_sdc constraints/dta.func_scan.sdc
 set_routing_layers -signal M2-M7 -clock M2-M7
+# estimates of the nets that the ECO changes follow the extraction rules, as
+# in the route stage
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 start_eco
 

@@ -7,6 +7,15 @@ set ::clock_tree_built 1
 read_sdc constraints/dta.func.sdc
 read_sdc constraints/dta.func_scan.sdc
 
+# wire estimates from the extraction rules
+# on the platform's layer values alone, the global routes' estimate put the
+# partitions' transport registers 40 to 60 ps later than extraction did (the
+# spine branch's leaf nets), so that hold repair found 1,732 endpoints, worst
+# -53.3 ps, where the routed layout had about a tenth of that, and the top's
+# hold cells came to 8.5% of its cell area. With the rules the same global
+# routes read 163 endpoints, worst -6.4 ps (the flow of commit c95067e).
+set_extraction_rules_file $platform/rcx_patterns.rules
+
 # global route
 # the top routes on M2 to M7, where every third M7 track is held by the
 # floorplan's obstructions, and keeps M8 and M9 for the mesh. No capacity is
