@@ -23,7 +23,7 @@ def read_session(folder, mode, corner):
     figures = {}
     for line in lines:
         words = line.split()
-        if words[0] in ("boundary_setup_ps", "boundary_hold_ps", "tap_ps"):
+        if words[0] in ("boundary_setup_ps", "boundary_hold_ps", "tap_ps", "tap_slew_ps"):
             figures.setdefault(words[0], {})[words[1]] = words[2:]
         elif len(words) > 1:
             figures[words[0]] = words[1:]
@@ -103,7 +103,12 @@ def clock(folder):
         latest, latest_pin = float(figures["insertion_max_ps"][0]), figures["insertion_max_ps"][1]
         earliest, earliest_pin = float(figures["insertion_min_ps"][0]), figures["insertion_min_ps"][1]
         skew = latest - earliest
+        slews = {name: float(words[0]) for name, words in figures.get("tap_slew_ps", {}).items()}
+        if sorted(slews) != SLICES:
+            failures.append(f"tap slews found at {sorted(slews)} only ({corner})")
+            continue
         print(f"  {corner}  taps " + ", ".join(f"{name} {taps[name]:.1f}" for name in SLICES) + " ps")
+        print(f"  {corner}  tap slews " + ", ".join(f"{name} {slews[name]:.1f}" for name in SLICES) + " ps")
         print(f"  {corner}  {figures['clock_registers'][0]} registers, latest {latest:.1f} ps at {latest_pin}, "
               f"earliest {earliest:.1f} ps at {earliest_pin}")
         spreads.append((spread, corner))

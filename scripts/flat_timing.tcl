@@ -85,12 +85,16 @@ puts $report "insertion_min_ps $earliest $earliest_pin"
 # taps at the partition clock pins
 # the pin itself has no timing node, so its arrival is read at the first cells
 # behind it, which stand alike in every copy.
+# The slew is the largest there.
 foreach slice $slices {
   set tap 1e30
+  set slew 0
   foreach pin [get_pins -of_objects [get_nets $slice/clk_core] -filter "direction == input"] {
     set tap [expr {min($tap, [get_property $pin arrival_max_rise])}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
   }
   puts $report "tap_ps $slice $tap"
+  puts $report "tap_slew_ps $slice $slew"
 }
 
 puts $report "complete"
