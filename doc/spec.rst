@@ -625,10 +625,20 @@ The kit allows only some widths on M6 and M7 (0.032, 0.160, 0.288, 0.416 and
 0.544 um), and any wire wider than the minimum needs 0.072 um of spacing. The
 bar on M6 therefore uses 0.160 um wires at 0.072 um spacing, given to the
 router as a non-default rule. On M7 no wide wire fits between two reserved
-tracks (0.160 um apart), so the plan gives the trunk and legs two
-minimum-width wires on the two free tracks, joined at every via. A routing
-rule cannot express a pair of joined wires, and the router takes the trunk
-and legs as single minimum-width wires (design review V2).
+tracks (0.160 um apart), so the trunk and legs are two minimum-width wires
+on the two free tracks of a pair. A routing rule cannot express a pair of
+joined wires: while the top is routed, the east track of every free pair
+within 3 um of the trunk and of each leg is held by an obstruction, the
+router lays the single wire on a west track, and the ECO stage then takes
+the obstructions away and adds the second wire on the held track beside it
+(``flow/dta/twins.tcl``). Cuts on two neighbouring tracks would stand 32 nm
+apart, where the deck wants 45 nm between V6 cuts, and the deck allows no
+bend on M6 or M7. So the wires are joined near both ends of each stretch,
+not at every via, each time by one 0.160 x 0.160 um M6 plate under both
+tracks, with the cut onto each wire 48 nm either side of the plate's
+middle (72 nm apart). The legs are placed on pairs clear of the spine
+grid's M7 via landings. The share of the trunk and legs that gets the
+second wire is in the run record Second M7 wires (design review V2).
 
 The spine's registers hang on five branches, each a tree of its own that
 the tree builder makes below a branch buffer:

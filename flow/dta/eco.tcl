@@ -69,6 +69,17 @@ for {set round 1} {$round <= 3} {incr round} {
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $results/final.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
+
+# second M7 wires of the H-tree's trunk and legs, once routing is done, and
+# the final timing with them
+source flow/dta/twins.tcl
+write_db $results/final.odb
+write_def $results/final.def
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+foreach name $corners {
+  read_spef -corner $name $results/final.spef
+}
 file delete $results/final.spef
 report_worst_slack -max
 report_worst_slack -min

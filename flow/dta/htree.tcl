@@ -89,15 +89,59 @@ set reserved [lsort -integer -unique $reserved]
 if {[llength $reserved] < 2} {
   error "htree: no reserved M7 tracks found"
 }
+
+# M7 shapes of the power grid
+# the spine's M5 straps climb to the M8 mesh through via stacks with M7
+# landings every few microns, and a leg laid over one of them was pushed off
+# its pair by up to 2.4 um (flow of commit c95067e, east leg over the strap at
+# 169.824 um), so a pair counts as free only clear of every such landing
+set grid_m7 {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set on_m7 [expr {[$via getTopLayer] eq $m7 || [$via getBottomLayer] eq $m7}]
+      } else {
+        set on_m7 [expr {[$sbox getTechLayer] eq $m7}]
+      }
+      if {$on_m7} {
+        lappend grid_m7 [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+}
+set grid_m7 [lsort -unique $grid_m7]
 proc free_pair_middle {x} {
-  global reserved
+  global reserved grid_m7 m7
   set want [ord::microns_to_dbu $x]
+  set reach [expr {[$m7 getPitch] / 2 + [$m7 getWidth] / 2 + [ord::microns_to_dbu 0.1]}]
   set best {}
   foreach left [lrange $reserved 0 end-1] right [lrange $reserved 1 end] {
     set middle [expr {($left + $right) / 2}]
-    if {$best eq "" || abs($middle - $want) < abs($best - $want)} {
+    if {$best ne "" && abs($middle - $want) >= abs($best - $want)} {
+      continue
+    }
+    set clear 1
+    foreach span $grid_m7 {
+      lassign $span x1 x2
+      if {$x1 < $middle + $reach && $x2 > $middle - $reach} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
       set best $middle
     }
+  }
+  if {$best eq ""} {
+    error "htree: no free M7 track pair clear of the grid"
   }
   ord::dbu_to_microns $best
 }
@@ -173,6 +217,35 @@ dict for {side levels} $pin_spots {
 # wire rules
 # the bar is one 0.160 um M6 wire at 0.072 um spacing, the widest rule that the
 # kit allows next to a minimum wire. No rule can give the trunk and legs the
-# two joined M7 wires of the plan, so they keep the default rule.
+# two joined M7 wires of the plan, so they keep the default rule. While the top
+# is routed, an obstruction of one wire's width holds the east track of every
+# free pair within 3 um of the trunk and of each leg, along its length, so
+# that wherever the router lays them there, the track beside them stays free.
+# The second wire goes onto it once routing is done (flow/dta/twins.tcl).
+# Three other ways were tried on the flow of commit c95067e:
+# - a spacing rule of one track on M7 kept the router off M7 altogether,
+#   since the reserved tracks stand one track away, and the trunk went onto M5;
+# - with only the east track of the buffers' own pair held, the router laid
+#   the trunk 0.4 to 0.5 um west of that pair, and other nets took most of the
+#   tracks beside it (a second wire along 230 of 666 um);
+# - with every free track within 1 um held but the west one of the buffers'
+#   pair, the global router, short of room there, sent the legs 1.1 to 2.4 um
+#   aside (355 of 633 um).
 create_ndr -name clock_bar_rule -width {M6 0.160} -spacing {M6 0.072}
 assign_ndr -ndr clock_bar_rule -net clock_bar
+set held_width [$m7 getWidth]
+set pitch [$m7 getPitch]
+set window [ord::microns_to_dbu 3.0]
+foreach x [list $trunk_x $leg_west $leg_east] y1 [list $pin_y $tap_south $tap_south] \
+    y2 [list $centre_y $tap_north $tap_north] {
+  set want [ord::microns_to_dbu $x]
+  foreach left [lrange $reserved 0 end-1] right [lrange $reserved 1 end] {
+    set middle [expr {($left + $right) / 2}]
+    if {abs($middle - $want) > $window} {
+      continue
+    }
+    set track [expr {$middle + $pitch / 2}]
+    odb::dbObstruction_create $block $m7 [expr {$track - $held_width / 2}] [ord::microns_to_dbu $y1] \
+      [expr {$track + $held_width / 2}] [ord::microns_to_dbu $y2]
+  }
+}
