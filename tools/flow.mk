@@ -165,7 +165,7 @@ $(TOP)/route.inputs: $(TOP)/clock.odb $(SLICE)/dta_slice_fast.lib flow/dta/route
 $(TOP)/route.odb: $(TOP)/route.inputs
 	$(call layout,dta,flow/dta/route.tcl,route)
 
-$(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.tcl flow/common/eco_steps.tcl flow/common/route_steps.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
+$(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.tcl flow/dta/twins.tcl flow/common/eco_steps.tcl flow/common/route_steps.tcl flow/common/fill.tcl $(TOP_SETUP) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
 	@$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.inputs
 	$(call layout,dta,flow/dta/eco.tcl,eco)
