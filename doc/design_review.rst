@@ -179,12 +179,19 @@ specification.
        wider than the minimum need 0.072 um of spacing, and no wide wire
        fits between two reserved M7 tracks.
      - medium
-     - Planned: the bar uses 0.160 um wires at 0.072 um spacing on M6, and
-       the trunk and legs two minimum-width M7 wires on the free tracks,
-       joined at every via (Specification, Clocking). Not built yet: the
-       first full pass routes the H-tree with single minimum-width wires,
-       which the routing and DRC checks pass.
+     - The bar uses 0.160 um wires at 0.072 um spacing on M6. The trunk
+       and legs are two minimum-width M7 wires on the free tracks of a pair
+       (Specification, Clocking): the router lays one while the other is
+       held, and the second is added after routing. They are joined near
+       both ends of each stretch by an M6 plate, not at every via, since
+       cuts on neighbouring tracks would break the 45 nm V6 spacing. On the
+       flow of commit ``e423867`` the second wire runs beside 552.8 of
+       567.9 um of the router's M7 stretches; about 66 um of the east leg,
+       laid in short pieces beside a grid strap, has one wire (run record
+       Second M7 wires).
      - the top's routing and DRC checks after the H-tree, first full pass
+       and on the flow of commit ``e423867``; the router's checker over
+       each added piece in the ECO stage
    * - V3. North slice pins off the top's M4 tracks
      - With 741 slice rows and a 40-row channel the north slices start at
        210.87 um, 6 nm off the 48 nm M4 grid, so all 918 of their M4 pins

@@ -145,8 +145,10 @@ sign-off, so its 368 to 388 ps stay the largest part of the insertion delay.
 Not run or left open
 --------------------
 
-The trunk and legs of the H-tree are single minimum-width M7 wires, since a
-routing rule cannot give the plan's pair of joined wires (design review V2).
+The trunk and legs of the H-tree were single minimum-width M7 wires in these
+runs, since a routing rule cannot give the plan's pair of joined wires
+(design review V2). The second wires were added later (run record Second M7
+wires).
 
 Sign-off of the final layouts
 -----------------------------
