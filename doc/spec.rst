@@ -759,9 +759,14 @@ only and take their late share without the margin. These budgets are not in
 the partition's constraints. Two slice runs with them (the first with 30 ps
 of early margin as well) took about 700 to 800 hold cells in the ECO, nearly
 all on the report outputs, whose early budget is below 0, and the ECO's route
-did not close in either. The constraints keep 600 ps late and 0 ps early, and
-the report outputs' early share of -22.4 ps is covered at the top, where flat
-timing shows 33.6 ps of hold slack on them.
+did not close in either. A third run, with the shares measured again on the
+flow of commit ``e423867`` and the report outputs' early budget at 0, closed
+the partition, but its new netlist moved 373 of its 460 pins, since the
+floorplan places them from the netlist, and the top's ECO then ended 93.5 ps
+short of setup on a scan output path. The constraints keep 600 ps late and
+0 ps early, and the report outputs' early share (-22.4 ps at ``724d603``,
+-18.2 ps at ``e423867``) is covered at the top, where flat timing shows
+33.6 and 2.4 ps of hold slack on them.
 
 Floorplan
 ---------

@@ -235,6 +235,99 @@ the third call when it was stopped. The constraints keep 600 ps late and
 0 ps early, and the derived budgets stand in the specification's Port
 budgets section and the integration notes, with the reason.
 
+Budgets in the constraints, third run
+-------------------------------------
+
+After the top's hold repair was moved onto the extraction rules and the
+H-tree got its second M7 wires, flat timing met with margin, so the budgets
+were measured again and put into the slice's constraints once more. The
+figures come from ``make flat-budgets`` on the sign-off runs of the flow of
+commit ``e423867`` (the partition as at ``c95067e``, the top of
+``e423867``), worst over the four copies and both corners; the copies' mean
+clock arrivals were 514.6 to 517.5 ps at SS and 319.9 to 323.0 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Late (ps)
+     - Early (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+     - Budget tried, late / early (ps)
+   * - event link
+     - 345.2 (``u_slice2`` SS)
+     - 20.8 (``u_slice0`` FF)
+     - 306.9
+     - 67.0
+     - 380 / 0
+   * - event credit
+     - 236.9 (``u_slice2`` SS)
+     - 66.7 (``u_slice0`` FF)
+     - 502.9
+     - 78.7
+     - 270 / 0
+   * - report link
+     - 325.6 (``u_slice2`` SS)
+     - -18.2 (``u_slice3`` FF)
+     - 405.8
+     - 2.4
+     - 360 / 0
+   * - report credit
+     - 185.0 (``u_slice3`` SS)
+     - 7.9 (``u_slice1`` FF)
+     - 511.4
+     - 51.6
+     - 215 / 0
+   * - control
+     - 581.7 (``u_slice0`` SS)
+     - 22.3 (``u_slice3`` FF)
+     - 129.2
+     - 60.3
+     - 615 / 0
+   * - statistics
+     - 443.9 (``u_slice1`` SS)
+     - 17.9 (``u_slice2`` FF)
+     - 240.1
+     - 29.6
+     - 475 / 0
+   * - scan input
+     - 566.8 (``u_slice1`` SS)
+     - -1.3 (``u_slice2`` FF)
+     - 85.5
+     - 55.8
+     - 570 / -5
+   * - scan output
+     - 623.6 (``u_slice0`` SS)
+     - 37.2 (``u_slice3`` FF)
+     - 54.0
+     - 83.3
+     - 625 / 0
+
+The late budgets took the share plus 30 ps, rounded up to 5 ps (the scan
+ports their share rounded up), as before. The report link's early share is
+below 0, and its early budget was left at 0, so that the spine's own hold
+repair covers it and the partition's ECO gets none of the hold cells that
+stopped the two runs above; the sign-off configuration held each interface
+to its own budget.
+
+The run (``make views``, 8 threads) took the partition from synthesis
+(14,638 cells against 14,592) through its ECO, with its hold cells at 4.46%
+of its cell area and the flow's final slack at +37.3 ps setup and +9.8 ps
+hold. But the partition's pins are placed from its netlist in its
+floorplan stage, and 373 of its 460 pins moved, by up to 61.6 um
+(``rpt_data[129]``). The top, rebuilt around them, ended its ECO's three
+rounds with the setup slack on its final extraction at +28.6, -0.03 and
+-31.1 ps, and after the third round's repairs at -93.5 ps, on the function
+mode path from ``u_slice1/scan_out[6]`` to the port ``scan_out[18]``,
+through 18 buffers and 387 ps of spine. The constraints were put back to
+600 ps late and 0 ps early, and ``dta_rebudget`` stays in
+``signoff/pending``. The layouts of that run were not signed off.
+
+The run shows a weakness beyond the budgets: the partition's pin plan is
+not frozen with its outline, so a change of its constraints or netlist
+moves the pins under the top.
+
 Not checked
 -----------
 
