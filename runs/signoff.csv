@@ -24,19 +24,19 @@ dta,bench_same_set_new_flow_cycles,7
 dta,bench_same_set_resident_cycles,7
 dta,bench_same_set_two_new_cycles,6
 dta,bench_saturated_events_per_cycle,3.984
-dta,cell_area_um2,7239
+dta,cell_area_um2,6995.15
 dta,core_area_um2,22056.6
 dta,die_area_um2,120244
 dta,excepted_endpoints,256
 dta,exceptions,24
-dta,hold_slack_ns,0.00543
+dta,hold_slack_ns,0.003667
 dta,max_delays_ns,5.909
 dta,period_ns,0.909
-dta,power_mw,648.42
-dta,setup_slack_ns,0.017225
+dta,power_mw,648.326
+dta,setup_slack_ns,0.036433
 dta,synth_cells,26991
 dta,timed_endpoints,51504
-dta,wire_length_um,608153
+dta,wire_length_um,595604
 dta_slice,bench_aging_ticks_past_limit,3
 dta_slice,bench_core_reset_to_ports_low_cycles,1
 dta_slice,bench_count_full_packets,16386
