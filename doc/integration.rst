@@ -129,8 +129,8 @@ tree of its own, asynchronous to ``clk_core``.
 
 The figures below are flat timing of both levels at the slow corner on
 extracted parasitics (``make checks`` on the layouts of the flow of commit
-``c95067e``, after release 1.0; the slice's own latency is from the release
-1.0 run and was not measured again). The block
+``ce839c7``, with the H-tree's second M7 wires; the slice's own latency is
+from the release 1.0 run and was not measured again). The block
 is timed with a ``BUFx2_ASAP7_75t_R`` driving each input, the clock pins
 included, which gives 24.6 ps rising and 20.7 ps falling at ``clk_core`` at
 the slow corner (measured on the flow of commit ``9da18e5``, whose H-tree
@@ -144,19 +144,22 @@ root is the same). The slow timing model gives the pin 2.55 fF.
      - Measured
    * - insertion delay, ``clk_core`` pin to the latest register
      - 595 ps
-     - 570.2 ps
+     - 544.0 ps
    * - earliest register
      -
-     - 494.9 ps
+     - 481.0 ps
    * - tap arrival at the four slice clock pins
      -
-     - 196.0 to 203.9 ps
+     - 175.5 to 178.3 ps
+   * - clock slew at the cells behind the taps
+     -
+     - 12.4 to 13.0 ps
    * - tap arrival spread
      - 20 ps
-     - 7.9 ps
+     - 3.1 ps
    * - skew across the hierarchy
      - 100 ps
-     - 79.6 ps
+     - 66.3 ps
    * - clock latency in the slice, from its own pin
      -
      - 357 to 392 ps
@@ -298,16 +301,17 @@ The spine and each slice share every path across a slice boundary as below,
 counted from the mean clock arrival at the copy's registers. The partition's
 constraints give the spine 600 ps late and 0 ps early on every interface.
 The spine's real share was measured in flat timing of both levels (run
-record Partition budgets, on the layouts of the top's flow at commit
-``724d603`` before its 20 ps routing allowance), at the worst of the four
-copies and both corners, and the budgets derived from it are listed beside
-it. They are not in the constraints, because the partition's ECO did not
-close its route with the report outputs' early budget below 0
-(specification, Port budgets). The flat slack and the slice's share come
-from the same flat timing run. They were not measured again on the layouts
-of release 1.0 or after it, whose top has a new power grid, ECO rounds and
-scan order, and whose scan inputs take 318 ps in the function mode in place
-of 364 ps; ``make flat-budgets`` measures them on any sign-off run's folder.
+record Partition budgets, third run, on the sign-off runs of the flow of
+commit ``e423867``, whose route and ECO the flow of ``ce839c7`` repeated
+with the same figures), at the worst of the four copies and both corners,
+and the budgets derived from it are listed beside it. They are not in the
+constraints: the first two slice runs with them did not close the ECO's
+route, and the third moved the slice's pins, after which the top's ECO
+missed setup (specification, Port budgets). The report outputs' early
+share is below 0 because the report transport registers are clocked after
+the copy's mean arrival; the top's hold repair covers it, and the flat hold
+slack there is 2.4 ps. ``make flat-budgets`` measures the figures on any
+sign-off run's folder.
 
 .. list-table::
    :header-rows: 1
@@ -320,73 +324,72 @@ of 364 ps; ``make flat-budgets`` measures them on any sign-off run's folder.
      - Slice's share left / used (ps)
    * - ``ev_valid``, ``ev_data``
      - in
-     - 364.6 / 32.4
-     - 395 / 0
-     - 319.4 / 64.9
-     - 487 / 228
+     - 345.2 / 20.8
+     - 380 / 0
+     - 306.9 / 67.0
+     - 502 / 233
    * - ``ev_credit``
      - out
-     - 247.4 / 47.1
-     - 280 / 0
-     - 431.0 / 81.9
-     - 602 / 206
+     - 236.9 / 66.7
+     - 270 / 0
+     - 502.9 / 78.7
+     - 612 / 143
    * - ``rpt_valid``, ``rpt_data``
      - out
-     - 551.0 / -22.4
-     - 585 / -25
-     - 70.3 / 33.6
-     - 297 / 261
+     - 325.6 / -18.2
+     - 360 / 0
+     - 405.8 / 2.4
+     - 522 / 177
    * - ``rpt_credit``
      - in
-     - 285.0 / 22.1
-     - 315 / 0
-     - 367.0 / 75.7
-     - 567 / 239
+     - 185.0 / 7.9
+     - 215 / 0
+     - 511.4 / 51.6
+     - 667 / 190
    * - ``rst_core_n``, ``cfg_*``, ``slice_id``
      - in
-     - 548.2 / 24.0
-     - 580 / 0
-     - 127.1 / 74.4
-     - 302 / 223
+     - 581.7 / 22.3
+     - 615 / 0
+     - 129.2 / 60.3
+     - 267 / 171
    * - ``st_*``
      - out
-     - 375.9 / 28.5
-     - 410 / 0
-     - 281.0 / 62.2
-     - 472 / 225
+     - 443.9 / 17.9
+     - 475 / 0
+     - 240.1 / 29.6
+     - 407 / 226
    * - ``scan_in`` (function mode)
      - in
-     - 602.8 / 11.2
-     - 605 / 0
-     - 49.8 / 55.0
-     - 277 / 254
+     - 566.8 / -1.3
+     - 570 / -5
+     - 85.5 / 55.8
+     - 312 / 245
    * - ``scan_out`` (function mode)
      - out
-     - 639.1 / 24.7
-     - 640 / 0
-     - 16.6 / 74.6
-     - 242 / 230
+     - 623.6 / 37.2
+     - 625 / 0
+     - 54.0 / 83.3
+     - 257 / 242
 
 The slice's share is the 882 ps left of the period after the setup
-uncertainty, less the derived late budget, and what it used is from its
-flat timing. In the shift mode every slice port
+uncertainty, less the derived late budget; what it used is the largest,
+over the copies and corners, of 882 ps less that copy's late figure and
+setup slack. By the derivation the report outputs' early budget would be
+-20 ps; the third run kept it at 0, as listed. In the shift mode every slice port
 takes 4,000 ps late and 0 ps early.
 
 Open items
 ----------
 
 Every miss that stands in ``signoff/pending`` is listed here with its figure
-from the runs on the flow of commit ``c95067e`` (``runs/top_ir.rst``,
-Wide partition straps): the sign-off runs of both levels, which passed, and
-``make checks``.
+from the runs on the flow of commit ``ce839c7``: the sign-off runs of both
+levels, which passed, and ``make checks``, which passed 10 of 10.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - ``dta_hold_buffer_area``
-     - the top's hold buffers take 8.5% of its cell area against 8%
    * - ``dta_rebudget``
      - the budgets derived from flat timing are not in the slice's
        constraints (Partition budgets above)

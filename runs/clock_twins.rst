@@ -127,3 +127,31 @@ folder after the partition's own run had judged it, and so its power and IR
 figures left the partitions out, and ``record``, whose figures were those of
 ``c95067e``. Those checks were run again on the final layouts (README,
 Status).
+
+Sign-off of the final layouts
+-----------------------------
+
+The flow of commit ``ce839c7`` (the same as ``e423867`` for the layouts)
+was signed off with ``--record``, the partition first, and then ``make
+checks`` ran; excerpts:
+
+::
+
+    dta_slice  PASS  slack        36 of 36 items passed, 84 s
+    dta_slice  PASS  drc          3 of 3 items passed, 353 s
+    dta_slice  PASS  ir           2 of 2 items passed, 429 s
+    SIGNOFF PASS dta_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    dta        PASS  slack        36 of 36 items passed, 318 s
+    dta        PASS  ir           2 of 2 items passed, 874 s
+    dta        PASS  drc          3 of 3 items passed, 1444 s
+    dta        PASS  routing      6 of 6 items passed, 2872 s
+    dta        PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS dta: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check-flat-timing    PASS worst setup 34.4 ps, worst hold 2.4 ps
+    check-clock          PASS tap spread 3.1 ps, insertion delay 544.0 ps, skew 66.3 ps
+    check-hold-buffers   PASS hold buffers 6.28% of cell area at most
+    check-ir             PASS IR drop 2.51% over both levels
+
+The top's figures: setup +36.4 ps, hold +3.7 ps, IR drop 1.91% (12.04 mV)
+on VDD, 648.3 mW, cell area 6,995.1 um2, wire 595,604 um. All ten
+project checks passed.

@@ -185,3 +185,45 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0
      - 13,303 (slice), 103,719 (top)
+   * - `Hold cells of the top <top_hold.rst>`_
+     - bae8a3e
+     - ``dta_slice``, ``dta``
+     - GDS and whole sign-off runs without ``--record``; the top passed all
+       but ``record``
+     - +12.4 (slice), +28.1 (top)
+     - 0
+     - +8.6 (slice), +4.4 (top)
+     - 0
+     - 0
+     - 13,303 (slice), 103,443 (top)
+   * - `Second M7 wires <clock_twins.rst>`_
+     - e423867
+     - ``dta``
+     - six tries from the clock stage; GDS and a whole sign-off run, open on
+       ``levels`` and ``record``
+     - +36.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 103,440 (86%, slices included)
+   * - `Partition budgets, third run <partition_budgets.rst>`_
+     - ce839c7 with the budgets in the slice's constraints (not committed)
+     - ``dta_slice``, ``dta``
+     - synthesis to the top's ECO; not signed off
+     - +37.3 (slice, flow's), -93.5 (top, flow's, after its last ECO round)
+     - 
+     - +9.8 (slice, flow's), +5.2 (top, flow's)
+     - 0
+     - not run
+     - not read
+   * - `Second M7 wires <clock_twins.rst>`_
+     - ce839c7
+     - ``dta_slice``, ``dta``
+     - GDS and whole sign-off runs with ``--record``, both passed
+     - +12.4 (slice), +36.4 (top)
+     - 0
+     - +8.6 (slice), +3.7 (top)
+     - 0
+     - 0
+     - 13,303 (slice), 103,440 (top)

@@ -1,7 +1,7 @@
 Stages of the latest flow run
 =============================
 
-This file is written by scripts/stage_table.py from the flow's logs of commit ``c95067e``.
+This file is written by scripts/stage_table.py from the flow's logs of commit ``ce839c7``.
 Slack is the flow's own at the slow corner in ps, and hold is at the slow and fast
 corners from the global route on. The detailed route's slack is on extracted wires,
 before the ECO. Overflow is the global route's, violations are the router's at the end
@@ -69,33 +69,33 @@ An empty cell is a figure that the stage does not report.
      - 102,914 (86%)
    * - ``dta``
      - clock tree
-     - 9.11
+     - 8.03
      - 0.00
-     - 13.91
+     - 13.55
      -
      -
      - 103,091 (86%)
    * - ``dta``
      - global route
-     - 9.92
+     - 14.78
      - 0.00
-     - 6.40
+     - 5.89
      - 0
      -
      -
    * - ``dta``
      - detailed route
-     - -4.60
+     - 23.62
      -
-     - 6.06
+     - -0.89
      -
-     - 0
-     - 103,686 (86%)
+     - 36
+     - 103,366 (86%)
    * - ``dta``
      - ECO
-     - 12.96
+     - 42.97
      - 0.00
-     - 6.65
+     - 4.48
      -
-     - 0
-     - 103,719 (86%)
+     - 36
+     - 103,440 (86%)
