@@ -227,3 +227,14 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0
      - 13,303 (slice), 103,440 (top)
+   * - `Second M7 wires <clock_twins.rst>`_
+     - 735d4cf
+     - ``dta_slice``, ``dta``
+     - clean-checkout ``make signoff`` with the release bars, both passed,
+       the same final DEFs
+     - +12.4 (slice), +36.4 (top)
+     - 0
+     - +8.6 (slice), +3.7 (top)
+     - 0
+     - 0
+     - 13,303 (slice), 103,440 (top)
