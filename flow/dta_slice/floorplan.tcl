@@ -102,15 +102,56 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -
   -halo_width_x $halo -halo_width_y $halo
 
 # pins on the west edge
+# The pins follow the partition's pin plan, so that a new netlist or new
+# constraints leave them where the top was built around them. The plan was
+# made once by the pin placer under the constraints below (make pin-plan sets
+# PIN_PLAN_NEW to run them) and is read back on every other run.
 set middle [expr {$height / 2}]
-set clock_y [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}]
-place_pin -pin_name clk_core -layer M4 -location [list 0 $clock_y]
-set_io_pin_constraint -region left:2-[expr {$middle - 30}] -pin_names [get_ports {ev_valid ev_data* ev_credit}]
-set_io_pin_constraint -region left:[expr {$middle + 30}]-[expr {$height - 2}] \
-  -pin_names [get_ports {rpt_valid rpt_data* rpt_credit}]
-set_io_pin_constraint -region left:[expr {$middle - 28}]-[expr {$middle + 28}] \
-  -pin_names [get_ports {rst_core_n cfg_* slice_id* st_* scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+if {[info exists ::env(PIN_PLAN_NEW)]} {
+  set clock_y [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}]
+  place_pin -pin_name clk_core -layer M4 -location [list 0 $clock_y]
+  set_io_pin_constraint -region left:2-[expr {$middle - 30}] -pin_names [get_ports {ev_valid ev_data* ev_credit}]
+  set_io_pin_constraint -region left:[expr {$middle + 30}]-[expr {$height - 2}] \
+    -pin_names [get_ports {rpt_valid rpt_data* rpt_credit}]
+  set_io_pin_constraint -region left:[expr {$middle - 28}]-[expr {$middle + 28}] \
+    -pin_names [get_ports {rst_core_n cfg_* slice_id* st_* scan_*}]
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+} else {
+  set tech [[ord::get_db] getTech]
+  set plan [open flow/dta_slice/pin_plan.txt]
+  set planned {}
+  foreach line [split [read $plan] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 7} {
+      error "pin plan: cannot read the line '$line'"
+    }
+    lassign $line name layer status x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin plan: the partition has no port $name"
+    }
+    if {[dict exists $planned $name] || [llength [$bterm getBPins]]} {
+      error "pin plan: $name is placed twice"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus $status
+    dict set planned $name 1
+  }
+  close $plan
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $planned [$bterm getName]]} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "pin plan: no place for [llength $missing] ports: [lrange $missing 0 9]"
+  }
+  puts "pin plan: [dict size $planned] pins placed"
+}
 
 report_design_area
 write_db $results/floorplan.odb
