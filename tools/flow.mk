@@ -47,10 +47,21 @@ $(SLICE)/synth.v: $(SLICE)/synth.inputs
 		$(SLICE_RTL) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|^cells\|^area' $(@D)/logs/synth.log
 
-$(SLICE)/floorplan.inputs: $(SLICE)/synth.v flow/dta_slice/floorplan.tcl $(SLICE_SETUP) $(SLICE_SDC) FORCE
+$(SLICE)/floorplan.inputs: $(SLICE)/synth.v flow/dta_slice/floorplan.tcl flow/dta_slice/pin_plan.txt $(SLICE_SETUP) $(SLICE_SDC) FORCE
 	@$(stamp)
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs
 	$(call layout,dta_slice,flow/dta_slice/floorplan.tcl,floorplan)
+
+# a new pin plan for the partition, from the pin placer under the floorplan's
+# pin constraints; it replaces the committed plan and moves the pins under the top
+pin-plan: $(SLICE)/synth.v
+	mkdir -p $(SLICE)/pin_plan/logs && cp $< $(SLICE)/pin_plan/
+	PIN_PLAN_NEW=1 RESULTS_DIR=$(SLICE)/pin_plan/ DESIGN=dta_slice $(RUN) laypnr -exit flow/dta_slice/floorplan.tcl \
+		> $(SLICE)/pin_plan/logs/floorplan.log 2>&1 || { tail -20 $(SLICE)/pin_plan/logs/floorplan.log; exit 1; }
+	PLAN_DB=$(SLICE)/pin_plan/floorplan.odb PLAN_OUT=flow/dta_slice/pin_plan.txt \
+		PLAN_FROM="the pin placer on the netlist of commit $$(git rev-parse --short HEAD)" \
+		RESULTS_DIR=$(SLICE)/pin_plan/ $(RUN) laypnr -exit scripts/pin_plan.tcl
+.PHONY: pin-plan
 
 $(SLICE)/scan.inputs: $(SLICE)/floorplan.odb flow/common/scan_swap.tcl $(SLICE_SETUP) FORCE
 	@$(stamp)
