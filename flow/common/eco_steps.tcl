@@ -76,13 +76,5 @@ proc finish_eco {top_layer {setup_after_legalizing 0}} {
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $results/final.v
 
   # final timing
-  report_design_area
-  report_tns
-  report_wns
-  report_worst_slack -max
-  report_worst_slack -min
-  report_clock_skew
-  report_checks -path_delay max -group_path_count 5 -digits 1
-  report_checks -path_delay min -group_path_count 5 -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_stage -skew
 }

@@ -41,14 +41,7 @@ proc finish_placement {} {
   puts "unconnected supply pins: $unconnected"
 
   estimate_parasitics -placement
-  report_design_area
-  report_tns
-  report_wns
-  report_worst_slack -max
-  report_worst_slack -min
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_stage -fields {slew cap fanout}
   check_setup -verbose
 
   write_db $results/place.odb

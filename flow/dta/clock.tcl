@@ -212,16 +212,7 @@ check_placement
 
 global_connect
 estimate_parasitics -placement
-report_design_area
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-report_clock_latency -clock clk_core
-report_checks -path_delay max -group_path_count 5 -digits 1
-report_checks -path_delay min -group_path_count 5 -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage -skew -latency clk_core
 
 write_db $results/clock.odb
 write_def $results/clock.def

@@ -1,4 +1,5 @@
 source flow/common/cells.tcl
+source flow/common/reports.tcl
 
 # the partition's own view for each corner
 foreach name $corners {

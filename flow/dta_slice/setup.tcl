@@ -1,4 +1,5 @@
 source flow/common/cells.tcl
+source flow/common/reports.tcl
 
 foreach name $corners {
   read_corner_liberty $name $platform/lib/NLDM/fakeram_256x128.lib
