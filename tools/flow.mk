@@ -33,7 +33,7 @@ SLICE := build/dta_slice
 SLICE_RTL = $(wildcard rtl/*_pkg.sv) rtl/dta_slice.sv $(wildcard rtl/slice_*.sv) rtl/sram_sp_256x128.sv \
 	rtl/sram_1r1w_128x64.sv rtl/clock_gate.sv $(wildcard rtl/sync_2ff.sv)
 SLICE_SDC := constraints/dta_slice.func.sdc constraints/dta_slice.common.sdc
-SLICE_SETUP := flow/common/cells.tcl flow/dta_slice/setup.tcl
+SLICE_SETUP := flow/common/cells.tcl flow/common/reports.tcl flow/dta_slice/setup.tcl
 SLICE_MACROS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
 LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -130,7 +130,7 @@ SLICE_VIEWS := $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_
 TOP := build/dta
 TOP_RTL = $(wildcard rtl/*_pkg.sv) $(filter-out rtl/dta_slice.sv $(wildcard rtl/slice_*.sv),$(wildcard rtl/*.sv))
 TOP_SDC := constraints/dta.func.sdc constraints/dta.common.sdc
-TOP_SETUP := flow/common/cells.tcl flow/dta/setup.tcl
+TOP_SETUP := flow/common/cells.tcl flow/common/reports.tcl flow/dta/setup.tcl
 TOP_MACROS := $(NLDM)/fakeregfile_64x64.lib $(SLICE)/dta_slice.lib
 TOP_LEFS := $(KIT_LEFS) $(LEF)/fakeregfile_64x64.lef $(SLICE)/dta_slice.lef
 
