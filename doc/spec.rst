@@ -714,59 +714,64 @@ gave the spine side 600 ps of the 909 ps period, in and out alike, and 0 ps
 early.
 
 The spine's share of each interface was measured in flat timing of both
-levels, on the layouts of the top's flow at commit ``724d603`` (before its 20 ps routing allowance) with the branch
-clock (run record Partition budgets): at the slice pins of all four copies at
-the slow and fast corners, counted from the copy's mean clock arrival, the
-latest input arrival or output requirement for the late figure and the
-earliest for the early one.
+levels (run record Partition budgets, section Budgets in the constraints,
+third run), on the sign-off runs of the flow of commit ``e423867``: at the
+slice pins of all four copies at the slow and fast corners, counted from the
+copy's mean clock arrival, the latest input arrival or output requirement
+for the late figure and the earliest for the early one.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Spine's share, late / early (ps)
-     - Budget from it, late / early (ps)
+     - Budget, late / early (ps)
    * - ``ev_valid``, ``ev_data`` in
-     - 364.6 / 32.4
-     - 395 / 0
+     - 345.2 / 20.8
+     - 380 / 0
    * - ``ev_credit`` out
-     - 247.4 / 47.1
-     - 280 / 0
+     - 236.9 / 66.7
+     - 270 / 0
    * - ``rpt_valid``, ``rpt_data`` out
-     - 551.0 / -22.4
-     - 585 / -25
+     - 325.6 / -18.2
+     - 360 / 0
    * - ``rpt_credit`` in
-     - 285.0 / 22.1
-     - 315 / 0
+     - 185.0 / 7.9
+     - 215 / 0
    * - ``rst_core_n``, ``cfg_*``, ``slice_id`` in
-     - 548.2 / 24.0
-     - 580 / 0
+     - 581.7 / 22.3
+     - 615 / 0
    * - ``st_*`` out
-     - 375.9 / 28.5
-     - 410 / 0
+     - 443.9 / 17.9
+     - 475 / 0
    * - ``scan_in`` in (function mode)
-     - 602.8 / 11.2
-     - 605 / 0
+     - 566.8 / -1.3
+     - 570 / -5
    * - ``scan_out`` out (function mode)
-     - 639.1 / 24.7
-     - 640 / 0
+     - 623.6 / 37.2
+     - 625 / 0
 
-The budgets derived from it take the worst share plus 30 ps late, since the
-tree builder's skew bound of 30 ps can move a spine register that far
-against the copy's mean when a tree is rebuilt, and the worst share rounded
-down to 5 ps and at most 0 ps early. The scan ports carry data in shift mode
-only and take their late share without the margin. These budgets are not in
-the partition's constraints. Two slice runs with them (the first with 30 ps
-of early margin as well) took about 700 to 800 hold cells in the ECO, nearly
-all on the report outputs, whose early budget is below 0, and the ECO's route
-did not close in either. A third run, with the shares measured again on the
-flow of commit ``e423867`` and the report outputs' early budget at 0, closed
-the partition, but its new netlist moved 373 of its 460 pins, since the
-floorplan places them from the netlist, and the top's ECO then ended 93.5 ps
-short of setup on a scan output path. The constraints keep 600 ps late and
-0 ps early, and the report outputs' early share (-22.4 ps at ``724d603``,
--18.2 ps at ``e423867``) is covered at the top, where flat timing shows
-33.6 and 2.4 ps of hold slack on them.
+These budgets stand in the partition's function mode constraints and its
+sign-off configuration, which holds each interface to its own. Each late
+budget is the worst share plus 30 ps, rounded up to 5 ps, since the tree
+builder's skew bound of 30 ps can move a spine register that far against the
+copy's mean when a tree is rebuilt. The scan ports carry data in shift mode
+only and take their late share rounded up, without the margin. Each early
+budget is 0, or the share rounded down to 5 ps where it is below 0, except
+on the report outputs: their share is -18.2 ps because the report transport
+registers are clocked after the copy's mean arrival, and a budget below 0
+took 700 to 800 hold cells into the partition's ECO, whose route then did
+not close (run record Partition budgets). Their early budget stays 0, and
+the top's hold repair covers the rest.
+
+The slice gets the 882 ps left of the period after the setup uncertainty,
+less the late budget. The first budgets gave the spine 600 ps late and 0 ps
+early on every interface; the measured ones give the slice 125 to 385 ps
+more on the event, report and statistics links and 30 ps more on the scan
+inputs, and take 15 and 25 ps from it on the control inputs and the scan
+outputs. The partition's pins stand in
+its pin plan (Floorplan, Slice), so a change of the budgets leaves them
+where the top was built around them.
 
 Floorplan
 ---------
@@ -908,6 +913,15 @@ narrower than that beside a macro get no tap cells. Tap cells stand every
 All pins are on M4 on the west edge. The event link is in the south part of
 the edge, the report link in the north part, the clock at the middle, and
 the reset, configuration, statistics and scan pins around the clock.
+
+The pins stand where the partition's pin plan puts them: the pin placer
+placed them once under these regions, on the netlist of commit ``ba12d09``,
+``make pin-plan`` wrote the result to ``flow/dta_slice/pin_plan.txt``, and
+the floorplan reads that file back. A new netlist or new constraints
+therefore leave every pin where the top was built around it. The floorplan
+stops on a port that the plan does not place, on a plan line for no port or
+that it cannot read, and on a pin placed twice. A new plan moves the pins
+under the top, and the top is then rebuilt around them.
 
 Power
 -----

@@ -328,6 +328,113 @@ The run shows a weakness beyond the budgets: the partition's pin plan is
 not frozen with its outline, so a change of its constraints or netlist
 moves the pins under the top.
 
+Budgets in the constraints, fourth run
+--------------------------------------
+
+The third run's budgets were put into the partition's constraints and
+sign-off configuration once more, unchanged, after the partition's pins were
+frozen in its pin plan (commit ``7232106``; specification, Floorplan, Slice).
+The plan was written by the pin placer under the floorplan's pin regions on
+the netlist of commit ``ba12d09``, and the flow with it rebuilt both levels
+to the same DEF at every stage as the flow of ``ce839c7``.
+
+The floorplan's plan reader was seen to stop on four bad plans, each in a
+floorplan run into a scratch folder: a port left out (``ev_credit``), a line
+for a port that does not exist, a pin given twice, and a line of two words.
+
+The run (``make views`` at 8 threads, in a worktree of its own) took the
+partition from synthesis (14,638 cells) through its ECO with the flow's final
+slack at +18.4 ps setup and +8.9 ps hold, and no pin moved: the PINS section
+of its final DEF is the same as on the flow of ``ce839c7``. The top was
+rebuilt around the new views and its ECO closed in one round (+25.2 ps setup
+and +5.4 ps hold on the final extraction), where the flow of ``ce839c7``
+took three. Both levels then passed whole sign-off runs with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow of ``ce839c7``, budgets of 600 / 0 ps
+     - Fourth run, measured budgets
+   * - ``dta_slice`` sign-off
+     - PASS, 28 checks
+     - PASS, 28 checks
+   * - slice setup / hold slack (ps)
+     - +12.4 / +8.6
+     - +20.3 / +8.8
+   * - slice cell area (um2)
+     - 3,333.4
+     - 3,263.0
+   * - slice IR drop
+     - 0.60%
+     - 0.67%
+   * - slice power (mW)
+     - 151.25
+     - 151.12
+   * - ``dta`` sign-off
+     - PASS, 29 checks
+     - PASS, 29 checks
+   * - top setup / hold slack (ps)
+     - +36.4 / +3.7
+     - +49.2 / +4.0
+   * - top cell area (um2)
+     - 6,995.1
+     - 6,955.4
+   * - top IR drop (VDD)
+     - 1.91% (12.04 mV)
+     - 1.91% (12.03 mV)
+   * - top power (mW)
+     - 648.3
+     - 647.9
+
+``make checks`` on the same builds passed 10 of 10, as on the flow of
+``ce839c7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow of ``ce839c7``
+     - Fourth run
+   * - flat setup / hold (ps)
+     - +34.4 / +2.4
+     - +42.8 / +4.8
+   * - hold across the partition boundaries (ps)
+     - +2.4
+     - +8.6
+   * - insertion delay / skew (ps, slow corner)
+     - 544.0 / 66.3
+     - 520.0 / 40.6
+   * - tap spread (ps)
+     - 3.1
+     - 3.0
+   * - hold cells, slice / top
+     - 6.28% / 5.61%
+     - 4.49% / 4.28%
+   * - SLVT cells, slice / top
+     - 4.8% / 3.9%
+     - 7.9% / 4.6%
+   * - placed cells, slice / top
+     - 20,925 / 40,416
+     - 19,890 / 39,350
+   * - IR drop, both levels added
+     - 2.51%
+     - 2.58%
+   * - utilization, start / final (slice)
+     - 53.7% / 55.8%
+     - 53.7% / 55.5%
+
+The slice has 572 more SLVT cells (1,575 against 1,003) and 933 fewer hold
+cells; which paths took them was not traced. The worst boundary hold is on
+``u_slice3/rpt_data[250]`` in the shift mode at the fast corner, and the
+latest register is now ``u_slice1/g_way[4].u_way.u_lane.done_data[62]`` at
+520.0 ps.
+
+The budgets stand in the constraints from this run on, and ``dta_rebudget``
+has left ``signoff/pending``. The report outputs keep an early budget of
+0 ps, above their measured share of -18.2 ps, for the reason given in the
+third run; the top's hold repair covers the difference.
+
 Not checked
 -----------
 

@@ -24,19 +24,19 @@ dta,bench_same_set_new_flow_cycles,7
 dta,bench_same_set_resident_cycles,7
 dta,bench_same_set_two_new_cycles,6
 dta,bench_saturated_events_per_cycle,3.984
-dta,cell_area_um2,6995.15
+dta,cell_area_um2,6955.36
 dta,core_area_um2,22056.6
 dta,die_area_um2,120244
-dta,excepted_endpoints,256
+dta,excepted_endpoints,260
 dta,exceptions,24
-dta,hold_slack_ns,0.003667
+dta,hold_slack_ns,0.003985
 dta,max_delays_ns,5.909
 dta,period_ns,0.909
-dta,power_mw,648.326
-dta,setup_slack_ns,0.036433
-dta,synth_cells,26991
+dta,power_mw,647.861
+dta,setup_slack_ns,0.049151
+dta,synth_cells,26876
 dta,timed_endpoints,51504
-dta,wire_length_um,595604
+dta,wire_length_um,605743
 dta_slice,bench_aging_ticks_past_limit,3
 dta_slice,bench_core_reset_to_ports_low_cycles,1
 dta_slice,bench_count_full_packets,16386
@@ -62,15 +62,15 @@ dta_slice,bench_same_set_new_flow_cycles,7
 dta_slice,bench_same_set_resident_cycles,7
 dta_slice,bench_same_set_two_new_cycles,6
 dta_slice,bench_saturated_events_per_cycle,3.984
-dta_slice,cell_area_um2,3333.41
+dta_slice,cell_area_um2,3262.97
 dta_slice,core_area_um2,23854.7
 dta_slice,die_area_um2,23854.7
 dta_slice,excepted_endpoints,0
 dta_slice,exceptions,2
-dta_slice,hold_slack_ns,0.008648
+dta_slice,hold_slack_ns,0.008778
 dta_slice,period_ns,0.909
-dta_slice,power_mw,151.249
-dta_slice,setup_slack_ns,0.012427
-dta_slice,synth_cells,14592
+dta_slice,power_mw,151.116
+dta_slice,setup_slack_ns,0.020273
+dta_slice,synth_cells,14623
 dta_slice,timed_endpoints,23986
-dta_slice,wire_length_um,317011
+dta_slice,wire_length_um,314280

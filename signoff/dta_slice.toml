@@ -32,13 +32,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement, and the RTL declares the scan ports with outputs tied low"
 
-# partition budgets: every slice port is registered at its pins, so the
-# spine side takes 600 ps of the 909 ps period
+# partition budgets: the spine's share of each interface as measured in flat
+# timing, plus a 30 ps margin (run record Partition budgets, section Budgets
+# in the constraints, third run); every port is held to the smallest, and each interface
+# to its own
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.215]
+output_ns = [0.0, 0.215]
+
+[[timing.port]]
+name = ["ev_valid", "ev_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["ev_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.27]
+
+[[timing.port]]
+name = ["rpt_valid", "rpt_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["rpt_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.215]
+
+[[timing.port]]
+name = ["rst_core_n", "cfg_*", "slice_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.615]
+
+[[timing.port]]
+name = ["st_*"]
+modes = ["func"]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.005, 0.57]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = ["*"]
