@@ -129,7 +129,7 @@ tree of its own, asynchronous to ``clk_core``.
 
 The figures below are flat timing of both levels at the slow corner on
 extracted parasitics (``make checks`` on the layouts of the flow of commit
-``ce839c7``, with the H-tree's second M7 wires; the slice's own latency is
+``524cbd6``, with the measured partition budgets; the slice's own latency is
 from the release 1.0 run and was not measured again). The block
 is timed with a ``BUFx2_ASAP7_75t_R`` driving each input, the clock pins
 included, which gives 24.6 ps rising and 20.7 ps falling at ``clk_core`` at
@@ -144,22 +144,22 @@ root is the same). The slow timing model gives the pin 2.55 fF.
      - Measured
    * - insertion delay, ``clk_core`` pin to the latest register
      - 595 ps
-     - 544.0 ps
+     - 520.0 ps
    * - earliest register
      -
-     - 481.0 ps
+     - 481.8 ps
    * - tap arrival at the four slice clock pins
      -
-     - 175.5 to 178.3 ps
+     - 176.1 to 178.0 ps
    * - clock slew at the cells behind the taps
      -
-     - 12.4 to 13.0 ps
+     - 12.4 to 12.9 ps
    * - tap arrival spread
      - 20 ps
-     - 3.1 ps
+     - 3.0 ps
    * - skew across the hierarchy
      - 100 ps
-     - 66.3 ps
+     - 40.6 ps
    * - clock latency in the slice, from its own pin
      -
      - 357 to 392 ps
@@ -298,20 +298,17 @@ Partition budgets
 -----------------
 
 The spine and each slice share every path across a slice boundary as below,
-counted from the mean clock arrival at the copy's registers. The partition's
-constraints give the spine 600 ps late and 0 ps early on every interface.
-The spine's real share was measured in flat timing of both levels (run
-record Partition budgets, third run, on the sign-off runs of the flow of
-commit ``e423867``, whose route and ECO the flow of ``ce839c7`` repeated
-with the same figures), at the worst of the four copies and both corners,
-and the budgets derived from it are listed beside it. They are not in the
-constraints: the first two slice runs with them did not close the ECO's
-route, and the third moved the slice's pins, after which the top's ECO
-missed setup (specification, Port budgets). The report outputs' early
-share is below 0 because the report transport registers are clocked after
-the copy's mean arrival; the top's hold repair covers it, and the flat hold
-slack there is 2.4 ps. ``make flat-budgets`` measures the figures on any
-sign-off run's folder.
+counted from the mean clock arrival at the copy's registers. The spine's
+share was measured in flat timing of both levels (run record Partition
+budgets, third run, on the sign-off runs of the flow of commit ``e423867``),
+at the worst of the four copies and both corners, and the budgets derived
+from it stand in the partition's constraints and sign-off configuration
+(specification, Port budgets). The report outputs' early share is below 0
+because the report transport registers are clocked after the copy's mean
+arrival; their early budget is 0, and the top's hold repair covers the
+rest. The partition's pins stand where its pin plan puts them
+(specification, Floorplan, Slice), so new budgets leave them in place.
+``make flat-budgets`` measures the figures on any sign-off run's folder.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +316,9 @@ sign-off run's folder.
    * - ``dta_slice`` ports
      - Direction
      - Spine's share, late / early (ps)
-     - Derived budget, late / early (ps)
-     - Flat slack, setup / hold (ps)
-     - Slice's share left / used (ps)
+     - Budget, late / early (ps)
+     - Flat slack at ``e423867``, setup / hold (ps)
+     - Slice's share left / used at ``e423867`` (ps)
    * - ``ev_valid``, ``ev_data``
      - in
      - 345.2 / 20.8
@@ -375,24 +372,16 @@ The slice's share is the 882 ps left of the period after the setup
 uncertainty, less the derived late budget; what it used is the largest,
 over the copies and corners, of 882 ps less that copy's late figure and
 setup slack. By the derivation the report outputs' early budget would be
--20 ps; the third run kept it at 0, as listed. In the shift mode every slice port
+-20 ps; it is 0, as listed. In the shift mode every slice port
 takes 4,000 ps late and 0 ps early.
 
 Open items
 ----------
 
-Every miss that stands in ``signoff/pending`` is listed here with its figure
-from the runs on the flow of commit ``ce839c7``: the sign-off runs of both
-levels, which passed, and ``make checks``, which passed 10 of 10.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - ``dta_rebudget``
-     - the budgets derived from flat timing are not in the slice's
-       constraints (Partition budgets above)
+No miss stands in ``signoff/pending``. The figures below come from the
+runs on the flow of commit ``524cbd6``: the sign-off runs of both levels,
+which passed, and ``make checks``, which passed 10 of 10 (run record
+Partition budgets, fourth run).
 
 The top's static drop is 1.91% on VDD, at the middle of the partitions' M5
 straps, where sign-off's analysis draws each partition's current, within

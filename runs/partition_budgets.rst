@@ -342,7 +342,9 @@ The floorplan's plan reader was seen to stop on four bad plans, each in a
 floorplan run into a scratch folder: a port left out (``ev_credit``), a line
 for a port that does not exist, a pin given twice, and a line of two words.
 
-The run (``make views`` at 8 threads, in a worktree of its own) took the
+The run (``make views`` at 8 threads, in a worktree of its own, on commit
+``5aeffc2`` with the budgets; the stage reports that came in after it left
+every DEF the same on the flow of ``ce839c7``) took the
 partition from synthesis (14,638 cells) through its ECO with the flow's final
 slack at +18.4 ps setup and +8.9 ps hold, and no pin moved: the PINS section
 of its final DEF is the same as on the flow of ``ce839c7``. The top was

@@ -238,3 +238,26 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0
      - 13,303 (slice), 103,440 (top)
+   * - `Partition budgets, pin plan <partition_budgets.rst>`_
+     - dda0612
+     - ``dta_slice``, ``dta``
+     - ``make views`` with the pin plan and the shared stage reports; every
+       stage's DEF the same as on ``ce839c7``
+     - +12.4 (slice), +36.4 (top), the layouts of ``ce839c7``
+     - 0
+     - +8.6 (slice), +3.7 (top)
+     - 0
+     - 0
+     - 13,303 (slice), 103,440 (top)
+   * - `Partition budgets, fourth run <partition_budgets.rst>`_
+     - 524cbd6
+     - ``dta_slice``, ``dta``
+     - GDS and whole sign-off runs with ``--record``, both passed; the
+       layouts were made on ``5aeffc2`` with the budgets, before the shared
+       stage reports and a comment of the constraints
+     - +20.3 (slice), +49.2 (top)
+     - 0
+     - +8.8 (slice), +4.0 (top)
+     - 0
+     - 0
+     - 13,233 (slice), 103,451 (top)

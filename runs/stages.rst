@@ -1,7 +1,7 @@
 Stages of the latest flow run
 =============================
 
-This file is written by scripts/stage_table.py from the flow's logs of commit ``ce839c7``.
+This file is written by scripts/stage_table.py from the flow's logs of commit ``524cbd6``.
 Slack is the flow's own at the slow corner in ps, and hold is at the slow and fast
 corners from the global route on. The detailed route's slack is on extracted wires,
 before the ECO. Overflow is the global route's, violations are the router's at the end
@@ -21,81 +21,81 @@ An empty cell is a figure that the stage does not report.
      - Area (um2)
    * - ``dta_slice``
      - placement
-     - 42.62
+     - 47.09
      - 0.00
-     - 4.42
+     - 4.40
      -
      -
-     - 12,995 (54%)
+     - 13,004 (55%)
    * - ``dta_slice``
      - clock tree
-     - 25.37
+     - 36.04
      - 0.00
-     - 5.97
+     - 12.58
      -
      -
-     - 13,091 (55%)
+     - 13,093 (55%)
    * - ``dta_slice``
      - global route
-     - -4.16
-     - -4.16
-     - 4.35
+     - 28.32
+     - 0.00
+     - 4.70
      - 0
      -
      -
    * - ``dta_slice``
      - detailed route
-     - 15.21
+     - 18.39
      -
-     - 2.58
+     - 6.16
      -
      - 0
-     - 13,252 (56%)
+     - 13,211 (55%)
    * - ``dta_slice``
      - ECO
-     - 15.21
+     - 18.39
      - 0.00
-     - 7.28
+     - 8.87
      -
      - 0
-     - 13,303 (56%)
+     - 13,233 (55%)
    * - ``dta``
      - placement
-     - 57.05
+     - 42.69
      - 0.00
-     - 3.64
+     - 3.73
      -
      -
-     - 102,914 (86%)
+     - 102,887 (86%)
    * - ``dta``
      - clock tree
-     - 8.03
+     - 28.32
      - 0.00
-     - 13.55
+     - 11.20
      -
      -
-     - 103,091 (86%)
+     - 103,094 (86%)
    * - ``dta``
      - global route
-     - 14.78
+     - 13.28
      - 0.00
-     - 5.89
+     - 5.28
      - 0
      -
      -
    * - ``dta``
      - detailed route
-     - 23.62
+     - 32.38
      -
-     - -0.89
+     - 5.08
      -
      - 36
-     - 103,366 (86%)
+     - 103,328 (86%)
    * - ``dta``
      - ECO
-     - 42.97
+     - 25.19
      - 0.00
-     - 4.48
+     - 5.44
      -
      - 36
-     - 103,440 (86%)
+     - 103,451 (86%)
