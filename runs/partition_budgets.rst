@@ -432,6 +432,12 @@ cells; which paths took them was not traced. The worst boundary hold is on
 latest register is now ``u_slice1/g_way[4].u_way.u_lane.done_data[62]`` at
 520.0 ps.
 
+A clean-checkout ``make signoff`` of commit ``524cbd6`` (the budgets, the
+pin plan and the shared stage reports) with the release bars, 14:54 to
+16:16 UTC on 14 cores, rebuilt the same final DEFs at both levels, gave
+SIGNOFF PASS at both, and its ``make checks`` passed 10 of 10 with the
+figures above.
+
 The budgets stand in the constraints from this run on, and ``dta_rebudget``
 has left ``signoff/pending``. The report outputs keep an early budget of
 0 ps, above their measured share of -18.2 ps, for the reason given in the

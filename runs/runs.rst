@@ -261,3 +261,14 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0
      - 13,233 (slice), 103,451 (top)
+   * - `Partition budgets, fourth run <partition_budgets.rst>`_
+     - 524cbd6
+     - ``dta_slice``, ``dta``
+     - clean-checkout ``make signoff`` with the release bars, both passed,
+       the same final DEFs as the worktree runs
+     - +20.3 (slice), +49.2 (top)
+     - 0
+     - +8.8 (slice), +4.0 (top)
+     - 0
+     - 0
+     - 13,233 (slice), 103,451 (top)
