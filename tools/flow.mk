@@ -181,36 +181,41 @@ $(TOP)/final.inputs: $(TOP)/route.odb $(SLICE)/dta_slice_fast.lib flow/dta/eco.t
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.inputs
 	$(call layout,dta,flow/dta/eco.tcl,eco)
 
+# the stream and hand-off views of a routed top in folder $(1): the top's
+# own, and an ECO's beside it
+define top_views
 # the partition's own stream is merged in as a cell
-$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds scripts/stream_gds.py
-	$(TIME) $(RUN) klayout -zz -r scripts/stream_gds.py -rd def=$< -rd out=$@ -rd lefs="$(TOP_LEFS)" \
-		-rd blocks=$(SLICE)/final.gds > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+$(1)/final.gds: $(1)/final.def $(SLICE)/final.gds scripts/stream_gds.py
+	$$(TIME) $$(RUN) klayout -zz -r scripts/stream_gds.py -rd def=$$< -rd out=$$@ -rd lefs="$$(TOP_LEFS)" \
+		-rd blocks=$(SLICE)/final.gds > $$(@D)/logs/gds.log 2>&1 || { tail -20 $$(@D)/logs/gds.log; exit 1; }
 
 # hand-off views of the routed top, as for the partition; each corner's
 # session times the partitions by their view of that corner
-TOP_VIEW_INPUTS := $(TOP)/final.odb $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_typical.lib $(SLICE)/dta_slice_fast.lib \
+$(1)/views_%.inputs: $(1)/final.odb $$(TOP_VIEW_INPUTS) $$(TOP_SDC) constraints/dta.func_scan.sdc FORCE
+	@$$(stamp)
+$(1)/dta.lef $(1)/dta.lib $(1)/dta_slow.spef &: $(1)/views_slow.inputs
+	CORNER=SS $$(call layout,dta,flow/dta/views.tcl,views_slow)
+$(1)/dta_fast.lib $(1)/dta_fast.spef &: $(1)/views_fast.inputs
+	CORNER=FF $$(call layout,dta,flow/dta/views.tcl,views_fast)
+$(1)/dta_typical.lib $(1)/dta_typical.spef &: $(1)/views_typical.inputs
+	CORNER=TT $$(call layout,dta,flow/dta/views.tcl,views_typical)
+$(1)/sdc_func.inputs: $(1)/final.odb $$(TOP_VIEW_INPUTS) $(1)/dta_slow.spef $$(TOP_SDC) constraints/dta.func_scan.sdc FORCE
+	@$$(stamp)
+$(1)/sdc_shift.inputs: $(1)/final.odb $$(TOP_VIEW_INPUTS) $(1)/dta_slow.spef constraints/dta.shift.sdc constraints/dta.common.sdc FORCE
+	@$$(stamp)
+$(1)/dta_func.sdc $(1)/dta_shift.sdc: $(1)/dta_%.sdc: $(1)/sdc_%.inputs
+	MODE=$$* $$(call layout,dta,flow/dta/views.tcl,sdc_$$*)
+
+$(1)/dta.odb: $(1)/final.odb
+	cp $$< $$@
+endef
+
+TOP_VIEW_INPUTS := $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_typical.lib $(SLICE)/dta_slice_fast.lib \
 	flow/dta/views.tcl flow/common/views.tcl $(TOP_SETUP)
-$(TOP)/views_%.inputs: $(TOP_VIEW_INPUTS) $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
-	@$(stamp)
-$(TOP)/dta.lef $(TOP)/dta.lib $(TOP)/dta_slow.spef &: $(TOP)/views_slow.inputs
-	CORNER=SS $(call layout,dta,flow/dta/views.tcl,views_slow)
-$(TOP)/dta_fast.lib $(TOP)/dta_fast.spef &: $(TOP)/views_fast.inputs
-	CORNER=FF $(call layout,dta,flow/dta/views.tcl,views_fast)
-$(TOP)/dta_typical.lib $(TOP)/dta_typical.spef &: $(TOP)/views_typical.inputs
-	CORNER=TT $(call layout,dta,flow/dta/views.tcl,views_typical)
-$(TOP)/sdc_func.inputs: $(TOP_VIEW_INPUTS) $(TOP)/dta_slow.spef $(TOP_SDC) constraints/dta.func_scan.sdc FORCE
-	@$(stamp)
-$(TOP)/sdc_shift.inputs: $(TOP_VIEW_INPUTS) $(TOP)/dta_slow.spef constraints/dta.shift.sdc constraints/dta.common.sdc FORCE
-	@$(stamp)
-$(TOP)/dta_func.sdc $(TOP)/dta_shift.sdc: $(TOP)/dta_%.sdc: $(TOP)/sdc_%.inputs
-	MODE=$* $(call layout,dta,flow/dta/views.tcl,sdc_$*)
-
-$(TOP)/dta.odb: $(TOP)/final.odb
-	cp $< $@
-
-TOP_VIEWS := $(TOP)/dta.lef $(TOP)/dta.lib $(TOP)/dta_typical.lib $(TOP)/dta_fast.lib \
-	$(TOP)/dta_slow.spef $(TOP)/dta_typical.spef $(TOP)/dta_fast.spef \
-	$(TOP)/dta_func.sdc $(TOP)/dta_shift.sdc $(TOP)/final.v $(TOP)/final.gds $(TOP)/dta.odb
+$(eval $(call top_views,$(TOP)))
+top_view_files = $(addprefix $(1)/,dta.lef dta.lib dta_typical.lib dta_fast.lib dta_slow.spef dta_typical.spef \
+	dta_fast.spef dta_func.sdc dta_shift.sdc final.v final.gds dta.odb)
+TOP_VIEWS := $(call top_view_files,$(TOP))
 
 # placement checks for ci: unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies all fail
