@@ -1,4 +1,5 @@
 include tools/flow.mk
+include eco/eco.mk tools/eco.mk
 -include model/model.mk
 -include tb/bench.mk
 include scripts/checks.mk
@@ -51,16 +52,17 @@ floorplan-check: $(SLICE)/place.odb $(TOP)/place.odb
 	python3 scripts/check_floorplan.py top $(TOP)/place.def $(SLICE)/dta_slice.lef
 	python3 -m pytest -q tests/test_check_floorplan.py
 
-# every level from its RTL to GDS, the sign-off command at each level, the
-# partition first, and the project's own checks; each runs whatever the
-# others gave, and any failure fails the target. SIGNOFF_FLAGS passes options
+# every level from its RTL to GDS and ECO 1 on the top, the sign-off command
+# at each level, the partition first, then on the ECO, and the project's own
+# checks; each runs whatever the others gave, and any failure fails the target. SIGNOFF_FLAGS passes options
 # to both sign-off runs: --release applies the release bars, and -j N sets the
 # cores they use.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: signoff-layout views
+signoff: signoff-layout views eco1
 	@status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/dta_slice.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/dta.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/dta_eco1.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

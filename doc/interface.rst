@@ -364,7 +364,7 @@ The block takes no request while either reset is in effect in either domain.
    * - 0x0010
      - ``PACE_RATE``
      - rw
-     - 256
+     - 256 (64 from ECO 1)
      - [8:0] tokens added per cycle, in 1/256 of a token. 256 and above give
        one report per cycle.
    * - 0x0014
@@ -415,6 +415,12 @@ The block takes no request while either reset is in effect in either domain.
 
 Unused bits read 0. Other addresses read 0 and ignore writes, and are
 acknowledged like the others.
+
+ECO 1 (release 1.2) changes only the reset value of ``PACE_RATE``, from 256
+to 64. The CPU mirror port's receiver takes at most one report in four cycles
+until software has set it up, so after reset the pacer holds the output to
+that rate, and software writes the rate that it wants as before. Release 1.1
+resets ``PACE_RATE`` to 256.
 
 Statistics counters are 32 bits wide and wrap. A write of any value clears a
 counter: it then holds the count of the cycle in which the write takes

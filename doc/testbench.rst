@@ -295,6 +295,32 @@ low. The runs also print the figures below.
        written across it, against 128 for the sweep
      - 43
 
+ECO 1
+-----
+
+ECO 1 resets ``PACE_RATE`` to 64, and its testbench is release 1.1's with
+the patch ``eco/eco1/tb.patch``, which ``make eco1-bench`` applies to a copy
+and runs on the patched RTL. The shared reset-value check expects 64. The
+runs whose reports must leave at full rate set ``PACE_RATE`` to 256 first, as
+software would: ``test=workload`` (still 2.621 events per cycle),
+``test=aging``, whose exact ``last_seen`` check fails once reports back up
+into the event queues, ``test=misses``, which otherwise measures 3.9 cycles
+per miss, and ``test=backpressure``, whose ready pattern must limit the
+output rather than the pacer.
+
+``test=pace_reset`` ends both resets at their minimum lengths and reads
+``PACE_RATE`` in the first register cycle after them, which must return 64.
+With no write to ``PACE_RATE``, three flows are filled into every set and
+flushed, and every pair of reports must keep to 16 + *n* / 4 + 1 reports over
+the *n* cycles between them, while the burst as a whole leaves at no less
+than one report in four cycles. A core reset alone after ``PACE_RATE`` was
+set to 256 brings back the reset value, which the same read and a second,
+shorter flush check again. Reports are compared with the model throughout.
+The sign-off command takes twelve runs at most, so ``test=pace_reset`` runs
+only in ``make eco1-bench``, as the fourteenth line of the patched list.
+On release 1.1's RTL it fails with 6 errors (the read returns 256, and 23
+reports leave in 23 cycles where the bucket allows 22.75).
+
 Mutants
 -------
 
