@@ -4,7 +4,8 @@ SIGNOFF_OUT := build/signoff
 # flat timing reads the netlists and parasitics that sign-off writes, so
 # that the names of both agree
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/dta_slice/layout/final.v
-FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/dta/layout/final.v
+FLAT_TOP ?= dta
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.v
 spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
 FINAL_SLICE_NETLIST ?= $(SLICE)/final.v
@@ -22,7 +23,7 @@ FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/flat
 require = for file in $(1); do [ -e "$$file" ] || { echo "FAIL cannot run: $$file is missing"; exit 1; }; done
 
 CHECK_TARGETS := check-flat-timing check-boundary-hold check-clock check-hold-buffers check-slvt check-ir \
-	check-utilization check-latency check-scan check-xprop
+	check-utilization check-latency check-scan check-xprop check-eco1-flat-timing
 
 .PHONY: checks check-faults flat-budgets $(CHECK_TARGETS)
 
@@ -56,6 +57,11 @@ check-boundary-hold: $(FLAT_SESSIONS)
 
 check-clock: $(CHECKS)/flat/func_SS.txt $(CHECKS)/flat/func_FF.txt
 	python3 scripts/check_flat.py clock $(CHECKS)/flat
+
+# flat timing of ECO 1's top with the unchanged partitions, from the ECO's
+# sign-off netlist and parasitics and its hand-off constraints
+check-eco1-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing CHECKS=$(CHECKS)/eco1 FLAT_TOP=dta_eco1 TOP=build/dta_eco1
 
 # the spine's share of each partition port, measured for the next budgets
 flat-budgets: $(CHECKS)/flat/budgets_SS.txt $(CHECKS)/flat/budgets_FF.txt
