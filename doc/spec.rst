@@ -958,6 +958,42 @@ to match where the drop arises.
 The block draws about 0.44 W over 0.120 mm2, 3.7 W/mm2 on average and
 4.2 W/mm2 over the slices. At 0.63 V the slices draw about 6.7 uA per um2.
 
+The macro figures of the table are the ones that the sign-off configurations
+state for each macro (6 mW for a key macro and 4 mW for a state macro in the
+slice, 3 mW for a report queue bank at the top). Sign-off adds each stated
+figure to the power that the macro's Liberty already gives for the
+workload's activity, so each macro draws about twice the stated current.
+Its power report of the flow of commit ``524cbd6`` gives these figures for
+one instance of each kind, with the others of each kind within 0.03 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - From Liberty
+     - Stated
+     - Drawn
+   * - ``fakeram_256x128`` (key)
+     - 5 a slice
+     - 3.11 to 3.14 mW
+     - 6.0 mW
+     - 9.1 mW
+   * - ``fakeregfile_128x64`` (state)
+     - 10 a slice
+     - 6.05 mW
+     - 4.0 mW
+     - 10.05 mW
+   * - ``fakeregfile_64x64`` (report queue)
+     - 4 at the top
+     - 6.05 mW
+     - 3.0 mW
+     - 9.05 mW
+
+The slice's macros draw 146.1 mW (76.1 mW from Liberty and 70 mW stated)
+and the report queue's 36.2 mW, so the measured drops of both levels rest on
+about twice the stated macro current and are conservative.
+
 The top's mesh is sized from that density. A strap of one net between two
 feed points a distance *p* apart, with the straps of that net covering a
 fraction *f* of the layer, drops about J R *p*\ :sup:`2` / (8 *f*) at its
@@ -970,7 +1006,8 @@ stacks and the partitions' M5 straps, where sign-off's analysis places the
 partition's current.
 
 The first full pass measured 151 mW in each slice, 10 uA per um2 at 0.63 V,
-half as much again as the estimate above. The mesh was therefore given one
+since sign-off counts each macro's Liberty power on top of the stated figure
+(146.1 mW of macros, above). The mesh was therefore given one
 2.0 um strap of each net every 10.08 um on M8 and every 10.56 um on M9, the
 widest strap that the deck allows on these layers, so *f* is about 0.19 and
 
