@@ -272,3 +272,14 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0
      - 13,233 (slice), 103,451 (top)
+   * - `Partition route stage on the extraction rules <partition_rcx.rst>`_
+     - 9d75d46 and the change
+     - ``dta_slice``, ``dta``
+     - ``make signoff`` and ``make checks`` in a worktree; slice passed, top
+       failed on setup, not landed
+     - +33.9 (slice), -13.9 (top)
+     - -164.6 (top)
+     - +8.8 (slice), +5.0 (top)
+     - 
+     - 0
+     - 
