@@ -132,16 +132,20 @@ proc report_register_paths {registers} {
   }
 }
 
-# the start's timing on its own extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/start.spef
-foreach name $corners {
-  read_spef -corner $name $results/start.spef
+# timing on the extraction of the layout as it stands
+proc report_extracted {registers spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach name $corners {
+    read_spef -corner $name $spef
+  }
+  file delete $spef
+  report_register_paths $registers
+  report_worst_slack -max
+  report_worst_slack -min
 }
-file delete $results/start.spef
-report_register_paths [list $rate6 $rate8]
-report_worst_slack -max
-report_worst_slack -min
+report_extracted [list $rate6 $rate8] $results/start.spef
 
 # rewiring
 # only pins move: every cell stays in its place, and the nets whose pins
@@ -207,11 +211,5 @@ if {$left} {
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $results/final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-foreach name $corners {
-  read_spef -corner $name $results/final.spef
-}
-file delete $results/final.spef
-report_register_paths [list $rate6 $rate8]
+report_extracted [list $rate6 $rate8] $results/final.spef
 report_stage
