@@ -294,6 +294,19 @@ mean clock arrival, as the mode's constraints define it. The kit's
 extraction rules have no corners of their own, so the three SPEF files of a
 level hold nearly the same parasitics.
 
+ECO 1
+-----
+
+Release 1.2 is release 1.1 with ECO 1, which resets ``PACE_RATE`` to 64. The
+change moves three pins onto gates that are already placed, on M1 to M4 and
+the cuts between them, and keeps every cell, pin, the outline and the clock
+tree of release 1.1's top. ``make eco1`` builds the ECO's top and its views
+in ``build/dta_eco1/``, with the names and kinds of the table above
+(``dta.odb``, ``final.def``, ``final.gds`` with the slices merged in,
+``dta.lef``, the three Liberty views, ``final.v``, the three SPEF files and
+the SDC of both modes). The partitions are release 1.1's and are used as
+they are.
+
 Partition budgets
 -----------------
 
@@ -382,6 +395,11 @@ No miss stands in ``signoff/pending``. The figures below come from the
 runs on the flow of commit ``524cbd6``: the sign-off runs of both levels,
 which passed, and ``make checks``, which passed 10 of 10 (run record
 Partition budgets, fourth run).
+
+Sign-off's DRC check draws a fifth of each level's 10 um windows. With
+further seeds on release 1.1's layouts, every draw passed, and the deck has
+checked about 55% of the slice's 252 windows (9 draws) and about 33% of the
+top's 1,260 (3 draws), the rest not at all (run record DRC coverage).
 
 The top's static drop is 1.91% on VDD, at the middle of the partitions' M5
 straps, where sign-off's analysis draws each partition's current, within
