@@ -37,6 +37,44 @@ dta,setup_slack_ns,0.049151
 dta,synth_cells,26876
 dta,timed_endpoints,51504
 dta,wire_length_um,605743
+dta_eco1,bench_aging_ticks_past_limit,3
+dta_eco1,bench_core_reset_to_ports_low_cycles,1
+dta_eco1,bench_count_full_packets,16386
+dta_eco1,bench_cycles,15803
+dta_eco1,bench_event_to_report_cycles,17
+dta_eco1,bench_event_to_time_field_cycles,5
+dta_eco1,bench_events_per_cycle,2.621
+dta_eco1,bench_fill_events_per_cycle,0.5
+dta_eco1,bench_flush_ack_after_core_reset_cycles,43
+dta_eco1,bench_flush_cycles,1441
+dta_eco1,bench_lone_hits_events_per_cycle,1
+dta_eco1,bench_lone_mixed_events_per_cycle,1
+dta_eco1,bench_lone_one_slice_events_per_cycle,1
+dta_eco1,bench_measure_end_ns,5608.1
+dta_eco1,bench_measure_start_ns,1972.1
+dta_eco1,bench_miss_cycles,2
+dta_eco1,bench_miss_fraction,0.098
+dta_eco1,bench_paced_reports_per_cycle,0.125
+dta_eco1,bench_reg_access_cycles,5
+dta_eco1,bench_same_set_evict_in_flight_cycles,9
+dta_eco1,bench_same_set_mixed_hits_cycles,10
+dta_eco1,bench_same_set_new_flow_cycles,7
+dta_eco1,bench_same_set_resident_cycles,7
+dta_eco1,bench_same_set_two_new_cycles,6
+dta_eco1,bench_saturated_events_per_cycle,3.984
+dta_eco1,cell_area_um2,6955.36
+dta_eco1,core_area_um2,22056.6
+dta_eco1,die_area_um2,120244
+dta_eco1,excepted_endpoints,260
+dta_eco1,exceptions,24
+dta_eco1,hold_slack_ns,0.003985
+dta_eco1,max_delays_ns,5.909
+dta_eco1,period_ns,0.909
+dta_eco1,power_mw,43.3636
+dta_eco1,setup_slack_ns,0.049151
+dta_eco1,synth_cells,26752
+dta_eco1,timed_endpoints,51504
+dta_eco1,wire_length_um,605749
 dta_slice,bench_aging_ticks_past_limit,3
 dta_slice,bench_core_reset_to_ports_low_cycles,1
 dta_slice,bench_count_full_packets,16386
