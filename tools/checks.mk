@@ -3,7 +3,7 @@ flat_mode = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
 flat_inputs = $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(call spef,$(FLAT_TOP),$(1)) $(call spef,dta_slice,$(1))
 # the top's hand-off constraints of a mode, written with its views
-flat_sdc = $(TOP)/dta_$(1).sdc
+flat_sdc = $(FLAT_TOP_DIR)/dta_$(1).sdc
 
 flat_sources = scripts/flat_read.tcl $(wildcard $(call flat_sdc,func) $(call flat_sdc,shift) \
 	$(call flat_inputs,SS) $(call flat_inputs,FF))
