@@ -5,6 +5,7 @@ SIGNOFF_OUT := build/signoff
 # that the names of both agree
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/dta_slice/layout/final.v
 FLAT_TOP ?= dta
+FLAT_TOP_DIR ?= $(TOP)
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.v
 spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
@@ -61,7 +62,7 @@ check-clock: $(CHECKS)/flat/func_SS.txt $(CHECKS)/flat/func_FF.txt
 # flat timing of ECO 1's top with the unchanged partitions, from the ECO's
 # sign-off netlist and parasitics and its hand-off constraints
 check-eco1-flat-timing:
-	$(MAKE) --no-print-directory check-flat-timing CHECKS=$(CHECKS)/eco1 FLAT_TOP=dta_eco1 TOP=build/dta_eco1
+	$(MAKE) --no-print-directory check-flat-timing CHECKS=$(CHECKS)/eco1 FLAT_TOP=dta_eco1 FLAT_TOP_DIR=$(ECO1)
 
 # the spine's share of each partition port, measured for the next budgets
 flat-budgets: $(CHECKS)/flat/budgets_SS.txt $(CHECKS)/flat/budgets_FF.txt
