@@ -70,7 +70,7 @@ dta_eco1,exceptions,24
 dta_eco1,hold_slack_ns,0.003985
 dta_eco1,max_delays_ns,5.909
 dta_eco1,period_ns,0.909
-dta_eco1,power_mw,43.3636
+dta_eco1,power_mw,647.828
 dta_eco1,setup_slack_ns,0.049151
 dta_eco1,synth_cells,26752
 dta_eco1,timed_endpoints,51504
