@@ -117,8 +117,10 @@ netlist (6 of 6), the RTL check on the patched RTL, bench, gate simulation,
 coverage, mutants, slack, routing, DRC, LVS and IR among them. Setup is
 +49.2 ps and hold +4.0 ps, the same as release 1.1's top, since the worst
 paths lie elsewhere. Its levels check failed there only because that build
-held no sign-off run of the partition, which ``make signoff`` runs first;
-the release run below has the ECO's verdict with it.
+held no sign-off run of the partition, which ``make signoff`` runs first.
+For the same reason that run recorded the ECO's power as 43.4 mW, the spine
+alone, and the release run's record check failed on it (run record Releases
+1.1 and 1.2), where the partitions counted gave 647.83 mW.
 
 The testbench patch sets ``PACE_RATE`` to 256 in the runs that need full
 rate, and adds ``test=pace_reset`` (chapter Testbench, section ECO 1). With

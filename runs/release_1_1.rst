@@ -49,8 +49,44 @@ had.
 The flow took about 10 minutes, the partition's sign-off ended at 22:15 UTC
 and the top's at 23:06 UTC.
 
-The run goes on to the ECO's sign-off and ``make checks``; their verdicts
-are added here when it ends.
+The ECO's sign-off ended at 23:52 UTC with SIGNOFF FAIL: 30 checks passed
+(frozen, goals, levels, lock, equivalence with the patched netlist, the RTL
+check on the patched RTL, bench, mutants, slack, routing, DRC, LVS and IR
+among them), and the record check failed on one figure:
+
+::
+
+   FAIL  record       39 of 40 items passed
+         fail power_mw: 647.83, recorded as 43.364 (within 0.867)
+   SIGNOFF FAIL dta_eco1 (not signed off): 30 passed; failed: record
+
+The recorded figure came from the worktree run of ECO 1, whose build held no
+sign-off run of the partition, so that its power counted the spine alone.
+The release run counted the partitions and measured 647.83 mW, the top's
+figure of release 1.1 (647.86 mW). The power check, run again alone on the
+release build with ``--record``, wrote 647.83 mW, and that row was
+committed (``cc29a3c``).
+
+``make checks`` ended at 00:04 UTC. Its ten checks of release 1.1 passed
+with the figures of the flow of ``524cbd6`` (flat +42.8 ps setup and +4.8 ps
+hold, boundary hold 8.6 ps, insertion 520.0 ps, skew 40.6 ps, tap spread
+3.0 ps, hold buffers 4.49% and 4.28%, SLVT 7.9% and 4.6%, IR 2.58%,
+utilization 53.7% and 55.5%, latency 6 cycles, 44 scan chains shifted, no
+unknown control output). The new ``check-eco1-flat-timing`` stopped: it set
+``TOP`` for the flat sessions, which also moved the ECO stage's start onto
+the ECO's own database, so the stage ran again on its own output and the
+script stopped at its check of the load gates. It now sets a variable of
+its own (``225d2f9``). Run again on the release build, it passed with
++42.8 ps setup and +4.8 ps hold, the ECO's top timed flat with the
+unchanged partitions.
+
+The run took 2 hours 12 minutes, from 21:52 to 00:04 UTC.
+
+The ECO's sign-off with the release bars was then run again on the same
+build, in the clone updated to ``cc29a3c``, with ``make checks`` after it.
+It is not a clean-checkout run: the release bars and the layouts are the
+same, but the build came from ``f56a079``. Its verdict was not in when
+this record was written.
 
 Comparison
 ----------
@@ -62,12 +98,14 @@ checks, the lock check passing, the record check 39 of 39 and 40 of 40) and
 setup +49.2 ps and hold +4.0 ps, IR 0.67% and 1.91%, and flat timing
 +42.8 ps and +4.8 ps.
 
-This run took the same course with one more sign-off, and the two levels'
-verdicts, check counts and figures are the same.
+This run took the same course with the ECO's sign-off and flat check added,
+and the two levels' verdicts, check counts and figures are the same.
 
 What failed or went unchecked
 -----------------------------
 
-The lock check of both levels ran, since the clone stood beside the lock.
+The lock check ran at every level, since the clone stood beside the lock.
+The ECO was not signed off by this clean-checkout run, and its flat check
+passed only when run again after the fix above.
 DRC was drawn on a fifth of each level's windows, as in every sign-off run
 (coverage over further seeds in the run record DRC coverage).

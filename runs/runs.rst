@@ -283,3 +283,14 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 
      - 0
      - 
+   * - `Releases 1.1 and 1.2 <release_1_1.rst>`_
+     - f56a079
+     - ``dta_slice``, ``dta``, ECO 1
+     - clean-checkout ``make signoff`` with the release bars; both levels
+       passed, the ECO failed its record check on one power figure
+     - +20.3 (slice), +49.2 (top and ECO)
+     - 0
+     - +8.8 (slice), +4.0 (top and ECO)
+     - 0
+     - 0
+     - 13,233 (slice), 103,451 (top)
