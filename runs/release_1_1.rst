@@ -85,8 +85,10 @@ The run took 2 hours 12 minutes, from 21:52 to 00:04 UTC.
 The ECO's sign-off with the release bars was then run again on the same
 build, in the clone updated to ``cc29a3c``, with ``make checks`` after it.
 It is not a clean-checkout run: the release bars and the layouts are the
-same, but the build came from ``f56a079``. Its verdict was not in when
-this record was written.
+same, but the build came from ``f56a079``. From 00:10 to 01:04 UTC it gave
+SIGNOFF PASS for the ECO with 31 checks (levels, lock, frozen, goals 7 of 7
+and record 40 of 40 among them), and ``make checks`` then passed 11 of 11 by
+01:15, ``check-eco1-flat-timing`` with +42.8 ps setup and +4.8 ps hold.
 
 Comparison
 ----------
@@ -105,7 +107,8 @@ What failed or went unchecked
 -----------------------------
 
 The lock check ran at every level, since the clone stood beside the lock.
-The ECO was not signed off by this clean-checkout run, and its flat check
-passed only when run again after the fix above.
+The ECO was not signed off by the clean-checkout run itself. Its PASS comes
+from the repeat on the same build after the fixes, so a clean-checkout run
+of the current commit is still due for release 1.2.
 DRC was drawn on a fifth of each level's windows, as in every sign-off run
 (coverage over further seeds in the run record DRC coverage).
