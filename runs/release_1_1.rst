@@ -108,7 +108,7 @@ What failed or went unchecked
 
 The lock check ran at every level, since the clone stood beside the lock.
 The ECO was not signed off by the clean-checkout run itself. Its PASS comes
-from the repeat on the same build after the fixes, so a clean-checkout run
-of the current commit is still due for release 1.2.
+from the repeat on the same build after the fixes. A clean-checkout run of
+commit ``76a2d9e`` then signed off release 1.2 (run record Release 1.2).
 DRC was drawn on a fifth of each level's windows, as in every sign-off run
 (coverage over further seeds in the run record DRC coverage).

@@ -294,3 +294,15 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0
      - 13,233 (slice), 103,451 (top)
+   * - `Release 1.2 <release_1_2.rst>`_
+     - 76a2d9e
+     - ``dta_slice``, ``dta``, ECO 1
+     - clean-checkout ``make signoff`` with the release bars; both levels and
+       the ECO passed, ``make checks`` 11 of 11, the same final DEFs as the
+       run of ``f56a079``
+     - +20.3 (slice), +49.2 (top and ECO)
+     - 0
+     - +8.8 (slice), +4.0 (top and ECO)
+     - 0
+     - 0
+     - 13,233 (slice), 103,451 (top)
