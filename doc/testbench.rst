@@ -21,7 +21,11 @@ the other, adds ``+period_ns`` last on each line (0.909 ns unless
 ``BENCH_PERIOD_NS`` is set), writes each run's log to
 ``build/tb/NAME.log`` and prints one line per run with its time. A run
 passes when it exits normally, prints no ``BENCH FAIL`` and no simulator
-error, and its last line is ``BENCH PASS``. Every run has a watchdog on the
+error, and its last line is ``BENCH PASS``. A line with a word that is not
+a plusarg fails without a run, since the bench given no ``+test`` runs
+``test=workload`` and the line would pass under another name; this was
+seen to fail on a list holding ``test=pace_reset`` and ``+test=regs extra``
+(run record Release 1.2). Every run has a watchdog on the
 core cycle count, and every wait for the design has its own limit, so a
 hang fails the run. Adding ``+verbose`` prints each report and the ready
 changes during reset.

@@ -123,9 +123,32 @@ A first try of that run was given a run list whose line lacked the leading
 ``+``. The testbench, given no ``+test``, ran its default run, the
 workload, and passed, and the bench target reported it under the name
 ``test=pace_reset``, since it names a run from its line with every ``+``
-taken out. The run list was corrected and the run repeated. The bench
-target does not refuse a line that holds no plusarg, which is listed as a
-weakness.
+taken out. The run list was corrected and the run repeated. After the
+release, the bench target was changed to fail a line with a word that is
+not a plusarg, without running it. On a list of ``test=pace_reset``,
+``+test=lone_input`` and ``+test=regs extra`` it printed:
+
+::
+
+   FAIL test=pace_reset    test=pace_reset is not a plusarg
+   pass test=lone_input       0.1 s
+   FAIL +test=regs extra   extra is not a plusarg
+
+The change touches only the bench target, which sign-off does not use, and
+no file of the design or of its sign-off.
+
+DRC of the change
+-----------------
+
+The DRC check draws a fifth of the top's 10 um windows, and the ECO's run
+drew the same windows as the top's (both draw for the design ``dta`` with
+the default seed). The five rerouted nets lie within x 122.9 to 133.4 um
+and y 388.1 to 398.0 um in the ECO's final DEF, in the grid cells of
+columns 12 and 13 and rows 38 and 39, and all four were among the drawn
+windows (``window39``, ``window46``, ``window69`` and ``window74`` of the
+ECO's DRC folder), which passed. A window's cell was read back from the
+middle of its shapes' extents on the layers that stay within the window;
+this gave 239 cells for the 252 windows, so a few windows share a cell.
 
 What failed or went unchecked
 -----------------------------

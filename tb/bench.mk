@@ -18,11 +18,17 @@ $(BENCH_BIN): $(BENCH_FILES) $(RTL_FILES) tb/bench.mk
 	  $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
 
-# the clock period goes last on each line of plusargs, after the run's own
+# the clock period goes last on each line of plusargs, after the run's own;
+# a line with a word that is not a plusarg fails, since the testbench would
+# run its default run under that line's name
 bench: $(BENCH_BIN)
 	@failed=0; \
 	while read -r args; do \
 	  [ -n "$$args" ] || continue; \
+	  bad=; for word in $$args; do case $$word in +*) ;; *) bad=$$word;; esac; done; \
+	  if [ -n "$$bad" ]; then \
+	    printf 'FAIL %-18s %s is not a plusarg\n' "$$args" "$$bad"; failed=1; continue; \
+	  fi; \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/$$name.log; \
 	  start=$$(date +%s.%N); \
