@@ -140,15 +140,21 @@ no file of the design or of its sign-off.
 DRC of the change
 -----------------
 
-The DRC check draws a fifth of the top's 10 um windows, and the ECO's run
-drew the same windows as the top's (both draw for the design ``dta`` with
-the default seed). The five rerouted nets lie within x 122.9 to 133.4 um
-and y 388.1 to 398.0 um in the ECO's final DEF, in the grid cells of
-columns 12 and 13 and rows 38 and 39, and all four were among the drawn
-windows (``window39``, ``window46``, ``window69`` and ``window74`` of the
-ECO's DRC folder), which passed. A window's cell was read back from the
-middle of its shapes' extents on the layers that stay within the window;
-this gave 239 cells for the 252 windows, so a few windows share a cell.
+The DRC check divides the top's die into 30 by 42 windows (9.73 by 9.80 um)
+and draws a fifth of them; the ECO's run drew the same windows as the
+top's (both are of the design ``dta``, and neither run gave a seed). The
+routed wires of the five rerouted nets lie within x 122.9 to 133.4 um and y 388.1 to 398.0 um in the
+ECO's final DEF, in the windows of columns 12 and 13 and rows 39 and 40
+(counted from 0), and all four were among the drawn windows
+(``window39``, ``window46``, ``window69`` and ``window74`` of the ECO's DRC
+folder), which passed::
+
+   $PYTHON_EXE scripts/drc_windows.py build/dta_eco1/final.def build/signoff/dta_eco1 --box 122.9 388.1 133.4 398.0
+
+``scripts/drc_windows.py`` reads a window's place back from its stream: each
+layer whose shapes span no more than a window and its margin votes for the
+window that holds the middle of its extent. This placed the 252 windows in
+249 distinct places, so a few are misplaced.
 
 What failed or went unchecked
 -----------------------------
