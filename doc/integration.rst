@@ -396,10 +396,13 @@ runs on the flow of commit ``524cbd6``: the sign-off runs of both levels,
 which passed, and ``make checks``, which passed 10 of 10 (run record
 Partition budgets, fourth run).
 
-Sign-off's DRC check draws a fifth of each level's 10 um windows. With
-further seeds on release 1.1's layouts, every draw passed, and the deck has
-checked about 55% of the slice's 252 windows (9 draws) and about 33% of the
-top's 1,260 (3 draws), the rest not at all (run record DRC coverage).
+Sign-off's DRC check draws a fifth of each level's windows, at most 10 um a
+side. With further seeds on release 1.1's layouts, which release 1.2 keeps,
+every draw passed, and the deck has checked about 58% of the slice's 252
+windows (13 draws) and about 50% of the top's 1,260 (7 draws), 82% of the
+top's windows that are not wholly under a macro, and the rest not at all
+(run record DRC coverage). The four windows that hold ECO 1's rerouted nets
+were drawn in the ECO's own sign-off run (run record Release 1.2).
 
 The top's static drop is 1.91% on VDD, at the middle of the partitions' M5
 straps, where sign-off's analysis draws each partition's current, within

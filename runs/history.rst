@@ -100,4 +100,6 @@ Records
    * - `ECO 1 <eco1.rst>`_
      - the metal-only change of PACE_RATE
    * - `Releases 1.1 and 1.2 <release_1_1.rst>`_
-     - the clean-checkout release run
+     - the clean-checkout release run of ``f56a079``
+   * - `Release 1.2 <release_1_2.rst>`_
+     - the clean-checkout release run of ``76a2d9e``
