@@ -306,3 +306,16 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 0
      - 0
      - 13,233 (slice), 103,451 (top)
+   * - `Router markers at the end of the top's route <router_markers.rst>`_
+     - 76a2d9e
+     - ``dta_slice``, ``dta``, ECO 1
+     - release 1.2's logs and layouts read, and the router's checker run
+       alone on the top's route and final databases and on ECO 1's final
+       one, with no flow or sign-off run
+     - not read
+     - 
+     - 
+     - 0
+     - 36 router markers against held M7 tracks at the route and ECO
+       stages, 0 on the final databases of the top and ECO 1
+     - not read
