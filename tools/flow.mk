@@ -3,6 +3,13 @@ CPUS ?= 0-7
 RUN := taskset -c $(CPUS)
 export THREADS FLOW_HOME
 
+# the speed grade: empty for the 1.1 GHz grade of release 1.2, _1200 for the
+# 1.2 GHz grade, which builds release 1.1's sources with ECO 1's patches into
+# folders and constraints of its own name
+GRADE ?=
+SOURCE := $(if $(GRADE),build/dta_eco1/src/)
+export GRADE
+
 # the tree builder's own skew bound, which the clock stages pass on; unbounded,
 # it spends skew on timing
 CTS_ARGS := -max_skew 30
@@ -29,10 +36,11 @@ define layout
 		|| { tail -20 $(dir $@)logs/$(3).log; exit 1; }
 endef
 
-SLICE := build/dta_slice
-SLICE_RTL = $(wildcard rtl/*_pkg.sv) rtl/dta_slice.sv $(wildcard rtl/slice_*.sv) rtl/sram_sp_256x128.sv \
+SLICE := build/dta_slice$(GRADE)
+SLICE_RTL_FILES = $(wildcard rtl/*_pkg.sv) rtl/dta_slice.sv $(wildcard rtl/slice_*.sv) rtl/sram_sp_256x128.sv \
 	rtl/sram_1r1w_128x64.sv rtl/clock_gate.sv $(wildcard rtl/sync_2ff.sv)
-SLICE_SDC := constraints/dta_slice.func.sdc constraints/dta_slice.common.sdc
+SLICE_RTL = $(addprefix $(SOURCE),$(SLICE_RTL_FILES))
+SLICE_SDC := $(if $(GRADE),constraints/dta_slice$(GRADE).func.sdc) constraints/dta_slice.func.sdc constraints/dta_slice.common.sdc
 SLICE_SETUP := flow/common/cells.tcl flow/common/reports.tcl flow/dta_slice/setup.tcl
 SLICE_MACROS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
 LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -114,7 +122,7 @@ $(SLICE)/dta_slice_fast.lib $(SLICE)/dta_slice_fast.spef &: $(SLICE)/views_fast.
 $(SLICE)/dta_slice_typical.lib $(SLICE)/dta_slice_typical.spef &: $(SLICE)/views_typical.inputs
 	CORNER=TT $(call layout,dta_slice,flow/dta_slice/views.tcl,views_typical)
 $(SLICE)/sdc_func.inputs $(SLICE)/sdc_shift.inputs: $(SLICE)/sdc_%.inputs: $(SLICE)/final.odb $(SLICE)/dta_slice_slow.spef flow/dta_slice/views.tcl flow/common/views.tcl \
-		$(SLICE_SETUP) constraints/dta_slice.%.sdc constraints/dta_slice.common.sdc FORCE
+		$(SLICE_SETUP) constraints/dta_slice.%.sdc $(SLICE_SDC) FORCE
 	@$(stamp)
 $(SLICE)/dta_slice_func.sdc $(SLICE)/dta_slice_shift.sdc: $(SLICE)/dta_slice_%.sdc: $(SLICE)/sdc_%.inputs
 	MODE=$* $(call layout,dta_slice,flow/dta_slice/views.tcl,sdc_$*)
@@ -127,9 +135,10 @@ SLICE_VIEWS := $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_
 	$(SLICE)/dta_slice_slow.spef $(SLICE)/dta_slice_typical.spef $(SLICE)/dta_slice_fast.spef \
 	$(SLICE)/dta_slice_func.sdc $(SLICE)/dta_slice_shift.sdc $(SLICE)/final.v $(SLICE)/final.gds $(SLICE)/dta_slice.odb
 
-TOP := build/dta
-TOP_RTL = $(wildcard rtl/*_pkg.sv) $(filter-out rtl/dta_slice.sv $(wildcard rtl/slice_*.sv),$(wildcard rtl/*.sv))
-TOP_SDC := constraints/dta.func.sdc constraints/dta.common.sdc
+TOP := build/dta$(GRADE)
+TOP_RTL_FILES = $(wildcard rtl/*_pkg.sv) $(filter-out rtl/dta_slice.sv $(wildcard rtl/slice_*.sv),$(wildcard rtl/*.sv))
+TOP_RTL = $(addprefix $(SOURCE),$(TOP_RTL_FILES))
+TOP_SDC := $(if $(GRADE),constraints/dta$(GRADE).func.sdc) constraints/dta.func.sdc constraints/dta.common.sdc
 TOP_SETUP := flow/common/cells.tcl flow/common/reports.tcl flow/dta/setup.tcl
 TOP_MACROS := $(NLDM)/fakeregfile_64x64.lib $(SLICE)/dta_slice.lib
 TOP_LEFS := $(KIT_LEFS) $(LEF)/fakeregfile_64x64.lef $(SLICE)/dta_slice.lef
