@@ -59,10 +59,20 @@ floorplan-check: $(SLICE)/place.odb $(TOP)/place.odb
 # cores they use.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: signoff-layout views eco1
+signoff: signoff-layout views eco1 grade-1200
 	@status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/dta_slice.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/dta.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/dta_eco1.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/dta_slice_1200.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/dta_1200.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# the 1.2 GHz grade: ECO 1's sources, both levels to their streams and views
+# in folders of the grade's name; its RTL and testbench are ECO 1's, so
+# bench-1200 runs the fourteen lines of the patched list
+.PHONY: grade-1200 bench-1200
+grade-1200: eco1-src
+	$(MAKE) --no-print-directory GRADE=_1200 views
+bench-1200: eco1-bench

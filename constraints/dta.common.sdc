@@ -11,7 +11,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # asynchronous resets
+if {![info exists core_period]} {
+  set core_period 909
+}
 # each reset pin enters two-flop synchronizers, so it gets a bound of one core
 # period in place of a clock relation and no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

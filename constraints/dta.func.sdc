@@ -1,5 +1,12 @@
+# the 1.2 GHz grade's own constraints set these first
+if {![info exists core_period]} {
+  set core_period 909
+  set budget_scan_in 318
+  set budget_scan_out 364
+}
+
 # clk_core
-create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -36,9 +43,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports rpt_ready]
 # 364 ps here (40% of the period) flat timing of both levels read the spine's
 # share at the partition pins as 602.8 ps against their 600 ps budget, and
 # missed setup by 6.5 ps, so the idle inputs take 35% of the period.
-set_input_delay {*}$core_outside -max 318 [get_ports scan_in*]
+set_input_delay {*}$core_outside -max $budget_scan_in [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 364 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $budget_scan_out [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # register port
@@ -50,9 +57,9 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 # register port crossing
 # the request and the acknowledge enter two-flop synchronizers, bounded at one
 # core period in place of a clock relation.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_cells u_reg_core.u_request_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_cells u_reg_core.u_request_sync.meta*]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_cells u_reg_core.u_request_sync.meta*]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_reg_port.u_ack_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_reg_port.u_ack_sync.meta*]
 set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_reg_port.u_ack_sync.meta*]
 
 # the core captures the registered bundle only after the synchronized request,

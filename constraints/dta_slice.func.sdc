@@ -1,5 +1,10 @@
+# the 1.2 GHz grade's own constraints set the period and budgets first
+if {![info exists core_period]} {
+  set core_period 909
+}
+
 # clk_core
-create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -25,15 +30,17 @@ set outside [at_mean_arrival clk_core]
 # -18.2 ps, since the report transport registers of the spine are clocked
 # after the partition's mean arrival; their early budget stays 0, and the
 # spine's hold repair covers the rest (specification, Port budgets).
-set budget_event_in 380
-set budget_event_credit 270
-set budget_report_out 360
-set budget_report_credit 215
-set budget_control 615
-set budget_statistics 475
-set budget_scan_in 570
-set budget_scan_in_early -5
-set budget_scan_out 625
+if {![info exists budget_event_in]} {
+  set budget_event_in 380
+  set budget_event_credit 270
+  set budget_report_out 360
+  set budget_report_credit 215
+  set budget_control 615
+  set budget_statistics 475
+  set budget_scan_in 570
+  set budget_scan_in_early -5
+  set budget_scan_out 625
+}
 
 # event link
 set_input_delay {*}$outside -max $budget_event_in [get_ports {ev_valid ev_data*}]

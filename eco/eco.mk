@@ -3,7 +3,7 @@
 ECO1 := build/dta_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
+ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL_FILES))
 
 $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/* model/*.py) eco/eco.mk
 	rm -rf $(ECO1_SRC)
@@ -11,7 +11,7 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/* model/*.py) eco/ec
 	cp -r rtl tb model $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
 	touch $@
-$(ECO1_RTL): $(ECO1_SRC)/applied ;
+$(sort $(ECO1_RTL) $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(SLICE_RTL_FILES))): $(ECO1_SRC)/applied ;
 
 .PHONY: eco1-src eco1 eco1-bench
 eco1-src: $(ECO1_SRC)/applied

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Static IR drop of the partition and the top added, against the block's limit per rail.
 
-usage: check_ir.py SLICE_REPORT TOP_REPORT
+usage: check_ir.py SLICE_REPORT TOP_REPORT [SLICE_SHARE TOP_SHARE]
 """
 import json
 import sys
 from pathlib import Path
 
 LIMIT_PCT = 3.0
-# each level's share of the limit (specification, Power); each level's own
-# sign-off judges its share, and this check only shows it beside the sum
+# each level's share of the limit (specification, Power), 0.85% and 2.15% in
+# the 1.2 GHz grade; each level's own sign-off judges its share, and this
+# check only shows it beside the sum
 SHARE_PCT = {"dta_slice": 1.0, "dta": 2.0}
 
 
@@ -27,13 +28,16 @@ def level_drop(path):
 
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) not in (3, 5):
         print(__doc__.strip().split("\n")[-1])
         return 2
+    shares = dict(SHARE_PCT)
+    if len(argv) == 5:
+        shares = {"dta_slice": float(argv[3]), "dta": float(argv[4])}
     drops = {}
     for level, path in (("dta_slice", argv[1]), ("dta", argv[2])):
         drops[level], status = level_drop(path)
-        print(f"  {level:9}  {drops[level]:.2f}% worst rail against its share of {SHARE_PCT[level]:.1f}% "
+        print(f"  {level:9}  {drops[level]:.2f}% worst rail against its share of {shares[level]:.2f}% "
               f"(ir {status})")
 
     # the worst rail of each level is added, which can only exceed the sum on any one rail

@@ -10,20 +10,6 @@ model = ["sim/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
-[[macro]]
-name = "dta_slice"
-lef = "build/dta_slice/dta_slice.lef"
-gds = "build/dta_slice/final.gds"
-lib = { slow = "build/dta_slice/dta_slice.lib", typical = "build/dta_slice/dta_slice_typical.lib", fast = "build/dta_slice/dta_slice_fast.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dta.func.sdc", "constraints/dta.func_scan.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dta.shift.sdc"]
-
 # the scan ports have no functional budget in the locked limits; they take
 # the shift budget in both modes, but for the scan inputs in function mode,
 # which carry no data there and take 35% (specification, Port budgets): at

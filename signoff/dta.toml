@@ -1,4 +1,4 @@
-include = ["signoff/dta.limits.toml", "signoff/dta.common.toml"]
+include = ["signoff/dta.limits.toml", "signoff/dta.common.toml", "signoff/dta.grade1100.toml"]
 design = "designs/dta.json"
 
 [files]

@@ -1,6 +1,6 @@
 read_db $::env(RESULTS_DIR)/place.odb
 source flow/$::env(DESIGN)/setup.tcl
-read_sdc constraints/$::env(DESIGN).func.sdc
+read_sdc constraints/$::env(DESIGN)$::env(GRADE).func.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

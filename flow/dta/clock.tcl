@@ -1,6 +1,6 @@
 read_db $::env(RESULTS_DIR)/stitch.odb
 source flow/dta/setup.tcl
-read_sdc constraints/dta.func.sdc
+read_sdc constraints/dta$::env(GRADE).func.sdc
 
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
@@ -83,7 +83,7 @@ detailed_placement
 
 # timing of the tree
 set ::clock_tree_built 1
-read_sdc constraints/dta.func.sdc
+read_sdc constraints/dta$::env(GRADE).func.sdc
 read_sdc constraints/dta.func_scan.sdc
 estimate_parasitics -placement
 
@@ -120,7 +120,7 @@ proc table_value {text type slew} {
   set y1 [lindex $values $i]
   expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
-set view [open build/dta_slice/dta_slice.lib]
+set view [open build/dta_slice$::env(GRADE)/dta_slice.lib]
 set text [read $view]
 close $view
 set slew [expr {[tcl::mathop::+ {*}$tap_slews] / [llength $tap_slews]}]

@@ -4,7 +4,7 @@ set ::env(CORNERS) {SS FF}
 source flow/dta/setup.tcl
 source flow/common/eco_steps.tcl
 set ::clock_tree_built 1
-read_sdc constraints/dta.func.sdc
+read_sdc constraints/dta$::env(GRADE).func.sdc
 read_sdc constraints/dta.func_scan.sdc
 set_routing_layers -signal M2-M7 -clock M2-M7
 # estimates of the nets that the ECO changes follow the extraction rules, as

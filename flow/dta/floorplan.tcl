@@ -3,12 +3,12 @@ read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-read_lef build/dta_slice/dta_slice.lef
+read_lef build/dta_slice$::env(GRADE)/dta_slice.lef
 source flow/dta/setup.tcl
 
 read_verilog $results/synth.v
 link_design dta
-read_sdc constraints/dta.func.sdc
+read_sdc constraints/dta$::env(GRADE).func.sdc
 
 # outline
 # two slices side by side with the spine between them, and two such rows with a

@@ -2,7 +2,7 @@ read_db $::env(RESULTS_DIR)/pdn.odb
 source flow/dta/setup.tcl
 source flow/common/guide.tcl
 source flow/common/place_steps.tcl
-read_sdc constraints/dta.func.sdc
+read_sdc constraints/dta$::env(GRADE).func.sdc
 
 # transport stages along the data flow
 # each slice's stages stand on its own route, from the crossbar to its event pins

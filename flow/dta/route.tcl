@@ -4,7 +4,7 @@ set ::env(CORNERS) {SS FF}
 source flow/dta/setup.tcl
 source flow/common/route_steps.tcl
 set ::clock_tree_built 1
-read_sdc constraints/dta.func.sdc
+read_sdc constraints/dta$::env(GRADE).func.sdc
 read_sdc constraints/dta.func_scan.sdc
 
 # wire estimates from the extraction rules

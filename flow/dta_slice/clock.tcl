@@ -1,6 +1,6 @@
 read_db $::env(RESULTS_DIR)/stitch.odb
 source flow/dta_slice/setup.tcl
-read_sdc constraints/dta_slice.func.sdc
+read_sdc constraints/dta_slice$::env(GRADE).func.sdc
 
 # clock wires are priced on M5, where the tree is routed, and not at the
 # platform's default of 51 ohm/um
@@ -17,7 +17,7 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc constraints/dta_slice.func.sdc
+read_sdc constraints/dta_slice$::env(GRADE).func.sdc
 
 estimate_parasitics -placement
 report_clock_skew

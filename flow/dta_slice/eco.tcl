@@ -4,7 +4,7 @@ set ::env(CORNERS) {SS FF}
 source flow/dta_slice/setup.tcl
 source flow/common/eco_steps.tcl
 set ::clock_tree_built 1
-read_sdc constraints/dta_slice.func.sdc
+read_sdc constraints/dta_slice$::env(GRADE).func.sdc
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 start_eco

@@ -8,7 +8,7 @@ source flow/dta_slice/setup.tcl
 
 read_verilog $results/synth.v
 link_design dta_slice
-read_sdc constraints/dta_slice.func.sdc
+read_sdc constraints/dta_slice$::env(GRADE).func.sdc
 
 # outline
 # sized from the synthesis with five ways, whose cells, taps and macros take

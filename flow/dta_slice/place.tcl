@@ -1,7 +1,7 @@
 read_db $::env(RESULTS_DIR)/pdn.odb
 source flow/dta_slice/setup.tcl
 source flow/common/place_steps.tcl
-read_sdc constraints/dta_slice.func.sdc
+read_sdc constraints/dta_slice$::env(GRADE).func.sdc
 
 # a site of padding on each side of every cell spreads the pins, and the
 # placer swells cells where its trial routes, with a fifth of every layer held

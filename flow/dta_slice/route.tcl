@@ -4,7 +4,7 @@ set ::env(CORNERS) {SS FF}
 source flow/dta_slice/setup.tcl
 source flow/common/route_steps.tcl
 set ::clock_tree_built 1
-read_sdc constraints/dta_slice.func.sdc
+read_sdc constraints/dta_slice$::env(GRADE).func.sdc
 
 # no M5 via onto a macro pin from above
 # the macro pins are 24 nm stubs on M4 at the macro's edge. A via dropped from
