@@ -319,3 +319,14 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 36 router markers against held M7 tracks at the route and ECO
        stages, 0 on the final databases of the top and ECO 1
      - not read
+   * - `Budget study at 1.2 GHz <budget_study_1200.rst>`_
+     - 9b2f711
+     - ``dta_slice``, ``dta``, flat
+     - release 1.2's routed levels timed at 833 ps with their sign-off
+       parasitics, no new layout
+     - -54.5 (slice), -33.2 (top and flat)
+     - -1,100 (slice), -285 (top), -1,108 (flat)
+     - +4.8 (flat, fast corner)
+     - 
+     - 
+     - not read
