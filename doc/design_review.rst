@@ -9,7 +9,10 @@ the change to five ways, the fifth-way column, the 32 um gap and the 4-entry
 landing buffers, by a reviewer who had only the requirements, the
 specification and the interface. Findings C1 to C7 come from a review of the
 branch clock architecture by a reviewer who had only the requirements and the
-specification.
+specification. Findings G1 to G3 come from a review of the plan of the
+1.2 GHz grade by a reviewer who had no part in it and read the requirements,
+the plan's section on the grade, its limits and the measured figures of
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +349,35 @@ specification.
        budgets).
      - flat timing at the slow and fast corners, hold at the event inputs
        and the report output, and the port budget check of sign-off
+   * - G1. The hold estimate on the extraction rules was listed as a setup
+       lever
+     - Its one trial gained the slice 13.6 ps of setup but took the top from
+       +49.2 to -13.9 ps and flat timing from +42.8 to -12.3 ps, through
+       ``u_slice1/rpt_data[42]`` driving a 169 ps slew into the spine, and
+       skew across the hierarchy rose from 40.6 to 76.8 ps. At 1.2 GHz the
+       top and flat timing are the figures that miss.
+     - medium
+     - It is judged as a hold and area lever, on flat slack, with a fixed
+       drive on the report outputs and the report-link budgets measured
+       again.
+     - flat timing and skew of the grade with and without it (run record
+       1.2 GHz grade)
+   * - G2. The partition budgets are absolute, and the 1.1 GHz values fail
+       the slice's scan outputs
+     - The spine's share of ``scan_out`` was 623.6 ps with 54.0 ps of flat
+       slack, so the slice used 204.4 ps. With a 625 ps budget at 833 ps the
+       slice keeps 181 ps, and its own sign-off misses by about 23 ps while
+       flat timing passes.
+     - medium
+     - The budgets were derived again from flat timing at 833 ps before the
+       slice's first run at the new clock (specification, 1.2 GHz grade).
+     - the grade's budget table and the slice's sign-off at 833 ps (run
+       records Budget study at 1.2 GHz and 1.2 GHz grade)
+   * - G3. An IR split as before fails a grade that meets 3%
+     - With macro power scaled to the clock the slice reaches about 0.73% of
+       1.0% and the top about 2.08% of 2.0%, 2.81% in all, and the top fails
+       its share. Its grid has no cheap lever left.
+     - medium
+     - The grade's limits share the 3% out as 0.85% and 2.15%.
+     - the IR check of both levels in the grade's sign-off, and
+       ``check-ir`` of the grade in ``make checks``

@@ -1115,6 +1115,84 @@ gate after another within a branch, each group in bands of 10 um walked east
 and west in turn, so that a chain hops between two subtrees of the clock only
 where a group ends.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same block with ``clk_core`` at 833 ps, for a second
+product bin. It is built from release 1.1's sources with ECO 1's patches, as
+ECO 1's build applies them, so ``PACE_RATE`` resets to 64. Its outlines,
+floorplan, pins, macros, scan chains and modes are those of release 1.2, and
+so is every target that is not a period. ``make grade-1200`` builds both
+levels into ``build/dta_slice_1200`` and ``build/dta_1200``, and the sign-off
+configurations are ``dta_slice_1200`` and ``dta_1200``. The grade's function
+mode constraints set its period and budgets and then read the 1.1 GHz
+grade's. The shift mode constraints are shared.
+
+The setup and hold uncertainty stay at 27 and 8 ps, the event and report
+budgets at 410 and 455 ps, and the register port and shift mode at their
+other clocks. An event input therefore keeps 396 ps to its first register,
+and the report output 351 ps from its last. The one-period bounds of the
+register port's synchronizers and of the reset pins are 833 ps. In the
+function mode the idle scan outputs keep 40% of the period (333 ps), and the
+idle scan inputs take 30% (250 ps), because at 35% flat timing of both
+levels missed setup by 1.5 ps from them to a partition's scan input.
+
+The partition budgets were derived again from flat timing at 833 ps before
+the partition's first run at the new clock, by the rule of Port budgets, on
+release 1.2's routed levels (run record Budget study at 1.2 GHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Spine's share, late / early (ps)
+     - Budget, late / early (ps)
+   * - ``ev_valid``, ``ev_data`` in
+     - 339.2 / 26.1
+     - 370 / 0
+   * - ``ev_credit`` out
+     - 254.0 / 53.8
+     - 285 / 0
+   * - ``rpt_valid``, ``rpt_data`` out
+     - 464.4 / -23.9
+     - 495 / 0
+   * - ``rpt_credit`` in
+     - 332.9 / 21.8
+     - 365 / 0
+   * - ``rst_core_n``, ``cfg_*``, ``slice_id`` in
+     - 565.0 / 27.2
+     - 600 / 0
+   * - ``st_*`` out
+     - 441.3 / 16.9
+     - 475 / 0
+   * - ``scan_in`` in (function mode)
+     - 554.8 / 14.3
+     - 585 / 0
+   * - ``scan_out`` out (function mode)
+     - 564.9 / 25.1
+     - 595 / 0
+
+Every late budget of the grade, the scan ports' too, is the share plus
+30 ps rounded up to 5 ps, and every port is held to the smallest (285 ps).
+
+Macro power scales with the clock: 6.55 mW for a key macro, 4.37 mW for a
+state macro and 3.28 mW for a report queue macro. The IR limit of 3% per rail
+is shared out as 0.85% in the partition and 2.15% at the top. The top's drop
+grows with the partitions' current, and its grid cannot take it back
+cheaply: each partition strap already takes three stack columns between the
+reserved M7 tracks, the M8 and M9 straps are at their widest, and only denser
+bump feeds, which are the chip's, would help.
+
+The grade's sign-off bench takes twelve of the patched testbench's fourteen
+runs, ``test=pace_reset`` among them. ``test=packet_full`` stays out, as in
+the 1.1 GHz grade, because it runs longer than the sign-off bench allows.
+``test=reset_both`` stays out as well. ``test=pace_reset`` ends both resets
+at their minimum lengths and checks a register's reset value in the first
+register cycle after them, and ``test=reset_core`` and ``test=reset_reg``
+take each reset alone in every core cycle of an access. The forty orderings
+of the two resets are run only by ``make bench-1200``, which runs all
+fourteen on the grade's RTL, and by ``make eco1-bench``.
+
 Verification
 ------------
 

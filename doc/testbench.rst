@@ -320,8 +320,12 @@ the *n* cycles between them, while the burst as a whole leaves at no less
 than one report in four cycles. A core reset alone after ``PACE_RATE`` was
 set to 256 brings back the reset value, which the same read and a second,
 shorter flush check again. Reports are compared with the model throughout.
-The sign-off command takes twelve runs at most, so ``test=pace_reset`` runs
-only in ``make eco1-bench``, as the fourteenth line of the patched list.
+The sign-off command takes twelve runs at most, so ECO 1's sign-off bench
+keeps release 1.1's twelve, and ``test=pace_reset`` runs in ``make
+eco1-bench`` as the fourteenth line of the patched list. The 1.2 GHz grade's
+sign-off bench takes ``test=pace_reset`` in place of ``test=reset_both``
+(specification, 1.2 GHz grade), so its sign-off mutants run against it, and
+``make bench-1200`` runs all fourteen on the grade's RTL.
 On release 1.1's RTL it fails with 6 errors (the read returns 256, and 23
 reports leave in 23 cycles where the bucket allows 22.75).
 

@@ -10,21 +10,6 @@ model = ["sim/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
-# the scan ports have no functional budget in the locked limits; they take
-# the shift budget in both modes, but for the scan inputs in function mode,
-# which carry no data there and take 35% (specification, Port budgets): at
-# 40% flat timing of both levels missed setup by 6.5 ps from them to the
-# partitions' scan inputs
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_pct = [0.0, 35.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_pct = [0.0, 40.0]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -19,3 +19,18 @@ sdc = ["constraints/dta_1200.func.sdc", "constraints/dta.func_scan.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dta.shift.sdc"]
+
+# the scan ports have no functional budget in the locked limits; they take
+# the shift budget in both modes, but for the scan inputs in function mode,
+# which carry no data there and take 30% in this grade (specification, Port
+# budgets): at 35% flat timing of both levels missed setup by 1.5 ps from
+# them to the partitions' scan inputs
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 40.0]

@@ -296,7 +296,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst findITerm "scan_in\[0\]"] eq "NULL"} {
     continue
   }
-  set inner [open build/[[$inst getMaster] getName]/scan_chains.tsv]
+  set inner [open build/[[$inst getMaster] getName]$::env(GRADE)/scan_chains.tsv]
   gets $inner
   while {[gets $inner line] >= 0} {
     lassign [split $line \t] inner_chain position element kind clock inverted
