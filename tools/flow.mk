@@ -55,7 +55,8 @@ $(SLICE)/synth.v: $(SLICE)/synth.inputs
 		$(SLICE_RTL) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|^cells\|^area' $(@D)/logs/synth.log
 
-$(SLICE)/floorplan.inputs: $(SLICE)/synth.v flow/dta_slice/floorplan.tcl flow/dta_slice/pin_plan.txt $(SLICE_SETUP) $(SLICE_SDC) FORCE
+$(SLICE)/floorplan.inputs: $(SLICE)/synth.v flow/dta_slice/floorplan.tcl flow/dta_slice/pin_plan.txt flow/common/pin_plan.tcl \
+		$(SLICE_SETUP) $(SLICE_SDC) FORCE
 	@$(stamp)
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs
 	$(call layout,dta_slice,flow/dta_slice/floorplan.tcl,floorplan)
@@ -68,8 +69,15 @@ pin-plan: $(SLICE)/synth.v
 		> $(SLICE)/pin_plan/logs/floorplan.log 2>&1 || { tail -20 $(SLICE)/pin_plan/logs/floorplan.log; exit 1; }
 	PLAN_DB=$(SLICE)/pin_plan/floorplan.odb PLAN_OUT=flow/dta_slice/pin_plan.txt \
 		PLAN_FROM="the pin placer on the netlist of commit $$(git rev-parse --short HEAD)" \
-		RESULTS_DIR=$(SLICE)/pin_plan/ $(RUN) laypnr -exit scripts/pin_plan.tcl
+		PLAN_TARGET=pin-plan RESULTS_DIR=$(SLICE)/pin_plan/ $(RUN) laypnr -exit scripts/pin_plan.tcl
 .PHONY: pin-plan
+
+# the 1.2 GHz grade's top pins, those of release 1.2's routed top
+pin-plan-1200: build/dta/final.odb
+	PLAN_DB=$< PLAN_OUT=flow/dta/pin_plan_1200.txt PLAN_TARGET=pin-plan-1200 \
+		PLAN_FROM="release 1.2's routed top, rebuilt by the flow of commit $$(git rev-parse --short HEAD)" \
+		RESULTS_DIR=build/ $(RUN) laypnr -exit scripts/pin_plan.tcl
+.PHONY: pin-plan-1200
 
 $(SLICE)/scan.inputs: $(SLICE)/floorplan.odb flow/common/scan_swap.tcl $(SLICE_SETUP) FORCE
 	@$(stamp)
@@ -138,7 +146,8 @@ SLICE_VIEWS := $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib $(SLICE)/dta_slice_
 TOP := build/dta$(GRADE)
 TOP_RTL_FILES = $(wildcard rtl/*_pkg.sv) $(filter-out rtl/dta_slice.sv $(wildcard rtl/slice_*.sv),$(wildcard rtl/*.sv))
 TOP_RTL = $(addprefix $(SOURCE),$(TOP_RTL_FILES))
-TOP_SDC := $(if $(GRADE),constraints/dta$(GRADE).func.sdc) constraints/dta.func.sdc constraints/dta.common.sdc
+TOP_SDC := $(if $(GRADE),constraints/dta$(GRADE).func.sdc constraints/dta$(GRADE).flow.sdc) constraints/dta.func.sdc \
+	constraints/dta.common.sdc
 TOP_SETUP := flow/common/cells.tcl flow/common/reports.tcl flow/dta/setup.tcl
 TOP_MACROS := $(NLDM)/fakeregfile_64x64.lib $(SLICE)/dta_slice.lib
 TOP_LEFS := $(KIT_LEFS) $(LEF)/fakeregfile_64x64.lef $(SLICE)/dta_slice.lef
@@ -150,7 +159,8 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 		$(TOP_RTL) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|^cells\|^area' $(@D)/logs/synth.log
 
-$(TOP)/floorplan.inputs: $(TOP)/synth.v $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib flow/dta/floorplan.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(SLICE)/dta_slice.lef $(SLICE)/dta_slice.lib flow/dta/floorplan.tcl \
+		flow/common/pin_plan.tcl $(wildcard flow/dta/pin_plan$(GRADE).txt) $(TOP_SETUP) $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	$(call layout,dta,flow/dta/floorplan.tcl,floorplan)
