@@ -48,4 +48,40 @@ proc route_details {report top_layer} {
     puts "violations left after the route: $left"
     detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer
   }
+
+  # shorts between two nets
+  # a round can end with two nets on one track, which the later rounds leave
+  # in place (an M6 short at the 1.2 GHz grade's top, where a tie cell's
+  # wire to a report queue macro crossed the scan enable). Every net with
+  # wires within 2 um of such a short loses them and is routed again on its
+  # guides.
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set pattern {srcs: net:\S+ net:\S+\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+  set windows {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+    lappend windows [lmap value [list [expr {$x1 - 2}] [expr {$y1 - 2}] [expr {$x2 + 2}] [expr {$y2 + 2}]] \
+      {ord::microns_to_dbu $value}]
+  }
+  if {[llength $windows]} {
+    set rerouted 0
+    foreach net [[ord::get_db_block] getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set box [$wire getBBox]
+      foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+          odb::dbWire_destroy $wire
+          incr rerouted
+          break
+        }
+      }
+    }
+    puts "nets routed again for [llength $windows] shorts: $rerouted"
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer
+  }
 }

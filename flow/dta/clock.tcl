@@ -85,6 +85,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/dta$::env(GRADE).func.sdc
 read_sdc constraints/dta.func_scan.sdc
+read_layout_margins
 estimate_parasitics -placement
 
 set tap_pins {}

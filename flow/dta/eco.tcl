@@ -6,6 +6,7 @@ source flow/common/eco_steps.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dta$::env(GRADE).func.sdc
 read_sdc constraints/dta.func_scan.sdc
+read_layout_margins
 set_routing_layers -signal M2-M7 -clock M2-M7
 # estimates of the nets that the ECO changes follow the extraction rules, as
 # in the route stage

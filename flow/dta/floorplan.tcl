@@ -5,6 +5,7 @@ read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 read_lef build/dta_slice$::env(GRADE)/dta_slice.lef
 source flow/dta/setup.tcl
+source flow/common/pin_plan.tcl
 
 read_verilog $results/synth.v
 link_design dta
@@ -101,19 +102,26 @@ foreach x [[$block findTrackGrid $m7] getGridX] {
 # pairs 0.312 um wide that the power grid centres 0.672 um past every 2.112 um,
 # are closed to pins with 0.09 um to spare, and the pin placer keeps off the
 # reserved M7 tracks.
-set clock_x [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}]
-place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0]
-set exclusions {}
-for {set strap [expr {0.672 + 2.112 * ceil(($spine_west - 0.672) / 2.112 - 1)}]} {$strap < $spine_east} \
-    {set strap [expr {$strap + 2.112}]} {
-  set span [format %.3f-%.3f [expr {$strap - 0.15}] [expr {$strap + 0.342}]]
-  lappend exclusions -exclude bottom:$span -exclude top:$span
+# the 1.2 GHz grade keeps release 1.2's pins, from the plan that make
+# pin-plan-1200 writes from that release's top
+set plan flow/dta/pin_plan$::env(GRADE).txt
+if {[file exists $plan]} {
+  read_pin_plan $plan
+} else {
+  set clock_x [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}]
+  place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0]
+  set exclusions {}
+  for {set strap [expr {0.672 + 2.112 * ceil(($spine_west - 0.672) / 2.112 - 1)}]} {$strap < $spine_east} \
+      {set strap [expr {$strap + 2.112}]} {
+    set span [format %.3f-%.3f [expr {$strap - 0.15}] [expr {$strap + 0.342}]]
+    lappend exclusions -exclude bottom:$span -exclude top:$span
+  }
+  set_io_pin_constraint -region bottom:[expr {$spine_west + 0.5}]-[expr {$spine_east - 0.5}] \
+    -pin_names [get_ports {rst_core_n ev*}]
+  set_io_pin_constraint -region top:[expr {$spine_west + 0.5}]-[expr {$spine_east - 0.5}] \
+    -pin_names [get_ports {rpt_* clk_reg rst_reg_n reg_* scan_*}]
+  place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$exclusions
 }
-set_io_pin_constraint -region bottom:[expr {$spine_west + 0.5}]-[expr {$spine_east - 0.5}] \
-  -pin_names [get_ports {rst_core_n ev*}]
-set_io_pin_constraint -region top:[expr {$spine_west + 0.5}]-[expr {$spine_east - 0.5}] \
-  -pin_names [get_ports {rpt_* clk_reg rst_reg_n reg_* scan_*}]
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$exclusions
 
 report_design_area
 write_db $results/floorplan.odb

@@ -3,6 +3,7 @@ source flow/dta/setup.tcl
 source flow/common/guide.tcl
 source flow/common/place_steps.tcl
 read_sdc constraints/dta$::env(GRADE).func.sdc
+read_layout_margins
 
 # transport stages along the data flow
 # each slice's stages stand on its own route, from the crossbar to its event pins

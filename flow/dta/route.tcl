@@ -6,6 +6,7 @@ source flow/common/route_steps.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dta$::env(GRADE).func.sdc
 read_sdc constraints/dta.func_scan.sdc
+read_layout_margins
 
 # wire estimates from the extraction rules
 # on the platform's layer values alone, the global routes' estimate put the

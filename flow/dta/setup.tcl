@@ -26,3 +26,11 @@ proc clock_branch {name} {
 # chains that only followed the branches and bands of location, hold cells
 # were 8.2% of the top's cell area, 6.8% with this
 set ::stitch_by_clock_gate 1
+
+# a grade's layout margins, which sign-off does not read
+proc read_layout_margins {} {
+  set file constraints/dta$::env(GRADE).flow.sdc
+  if {[file exists $file]} {
+    read_sdc $file
+  }
+}

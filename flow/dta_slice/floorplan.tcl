@@ -5,6 +5,7 @@ read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 source flow/dta_slice/setup.tcl
+source flow/common/pin_plan.tcl
 
 read_verilog $results/synth.v
 link_design dta_slice
@@ -117,40 +118,7 @@ if {[info exists ::env(PIN_PLAN_NEW)]} {
     -pin_names [get_ports {rst_core_n cfg_* slice_id* st_* scan_*}]
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 } else {
-  set tech [[ord::get_db] getTech]
-  set plan [open flow/dta_slice/pin_plan.txt]
-  set planned {}
-  foreach line [split [read $plan] \n] {
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    if {[llength $line] != 7} {
-      error "pin plan: cannot read the line '$line'"
-    }
-    lassign $line name layer status x1 y1 x2 y2
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "pin plan: the partition has no port $name"
-    }
-    if {[dict exists $planned $name] || [llength [$bterm getBPins]]} {
-      error "pin plan: $name is placed twice"
-    }
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
-    $pin setPlacementStatus $status
-    dict set planned $name 1
-  }
-  close $plan
-  set missing {}
-  foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $planned [$bterm getName]]} {
-      lappend missing [$bterm getName]
-    }
-  }
-  if {[llength $missing]} {
-    error "pin plan: no place for [llength $missing] ports: [lrange $missing 0 9]"
-  }
-  puts "pin plan: [dict size $planned] pins placed"
+  read_pin_plan flow/dta_slice/pin_plan.txt
 }
 
 report_design_area
