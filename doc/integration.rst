@@ -307,6 +307,19 @@ in ``build/dta_eco1/``, with the names and kinds of the table above
 the SDC of both modes). The partitions are release 1.1's and are used as
 they are.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is handed over beside release 1.2, with the same outline,
+pins, reserved tracks, supply and bump plan, and with ECO 1's function.
+``make grade-1200`` builds its views in ``build/dta_1200/`` and
+``build/dta_slice_1200/``, with the names and kinds of the table above. Its
+timing views and hand-off constraints are at 833 ps. The hand-off
+constraints budget the idle scan inputs at 250 ps in the function mode
+(specification, 1.2 GHz grade), and the layout was built against 290 ps on
+them, a margin that the hand-off constraints do not carry. The partition's
+budgets of the grade stand in the specification's section on the grade.
+
 Partition budgets
 -----------------
 

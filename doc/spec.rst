@@ -1135,7 +1135,13 @@ and the report output 351 ps from its last. The one-period bounds of the
 register port's synchronizers and of the reset pins are 833 ps. In the
 function mode the idle scan outputs keep 40% of the period (333 ps), and the
 idle scan inputs take 30% (250 ps), because at 35% flat timing of both
-levels missed setup by 1.5 ps from them to a partition's scan input.
+levels missed setup by 1.5 ps from them to a partition's scan input. The
+partition's timing views read about 22 ps more setup slack than flat timing
+on those paths, whose capture clock runs about 300 ps inside the partition
+under the early derate, so the top's layout stages time the idle scan inputs
+against 290 ps (``constraints/dta_1200.flow.sdc``), which sign-off does not
+read. The grade's top pins are release 1.2's, from a pin plan written from
+that release's routed top (``flow/dta/pin_plan_1200.txt``).
 
 The partition budgets were derived again from flat timing at 833 ps before
 the partition's first run at the new clock, by the rule of Port budgets, on

@@ -103,3 +103,9 @@ Records
      - the clean-checkout release run of ``f56a079``
    * - `Release 1.2 <release_1_2.rst>`_
      - the clean-checkout release run of ``76a2d9e``
+   * - `Router markers at the end of the top's route <router_markers.rst>`_
+     - the 36 markers of the top's route against its held M7 tracks
+   * - `Budget study at 1.2 GHz <budget_study_1200.rst>`_
+     - release 1.2's routed levels at 833 ps, and the grade's partition budgets
+   * - `1.2 GHz grade <grade_1200.rst>`_
+     - the grade's runs, the hold estimate trial and its sign-off

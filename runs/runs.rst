@@ -330,3 +330,36 @@ parasitics. The flow's figures at each stage of the latest run are in
      - 
      - 
      - not read
+   * - `1.2 GHz grade <grade_1200.rst>`_, first run
+     - 9b2f711
+     - ``dta_slice_1200``, ``dta_1200``
+     - both levels routed at 833 ps; the partition passed sign-off, flat
+       timing missed setup by 1.5 ps on an idle scan input
+     - +13.5 (slice), +18.3 (top), -1.5 (flat)
+     - 
+     - +2.4 (slice), +0.5 (top and flat)
+     - 
+     - 0
+     - 13,114 (slice, clock stage)
+   * - `1.2 GHz grade <grade_1200.rst>`_, hold estimate on the extraction
+       rules with a fixed report drive (G1)
+     - 9b2f711 with the change, not committed
+     - ``dta_slice_1200``, ``dta_1200``
+     - both levels to their views, flat timing on sign-off's parasitics
+     - +3.5 (slice, flow), +11.0 (flat)
+     - 
+     - +0.7 (flat)
+     - 
+     - 
+     - not read
+   * - `1.2 GHz grade <grade_1200.rst>`_, third run
+     - 161f8c4
+     - ``dta_slice_1200``, ``dta_1200``
+     - both levels passed sign-off with ``--record``, ``make checks`` of
+       both grades
+     - +13.5 (slice), +14.0 (top), +16.2 (flat)
+     - 0
+     - +2.4 (slice), +3.8 (top), +2.9 (flat)
+     - 0
+     - 0
+     - not read
