@@ -83,7 +83,11 @@ signed off with ``--record`` on commit ``161f8c4``, the partition from 08:08
 and the top from 08:13 UTC, at 14 cores. Both gave SIGNOFF PASS, the
 partition with 28 checks and the top with 29, the levels check among them.
 ``make checks`` then ran for both grades, on release 1.2's sign-off folders
-and these two.
+and these two, from 09:05 to 09:32 UTC. It passed 12 of 12 for release 1.2,
+``check-release-layouts`` among them, and 10 of 10 for the grade: latency 6
+cycles, every chain shifted (8 of 8 and 36 of 36), no unknown control output,
+hold cells 5.93% of the slice's cell area and 4.81% of the top's, SLVT
+9.8%, and utilization 53.8% at the start and 55.8% routed.
 
 .. list-table::
    :header-rows: 1
