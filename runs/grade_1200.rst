@@ -15,8 +15,9 @@ First run
 
 The first run used the stock flow at 833 ps. The partition passed sign-off
 at once, with 13.5 ps of setup, 2.4 ps of hold at the fast corner and 0.835%
-of IR drop on VDD against its 0.85% share. The top's timing passed on the
-partition's views (+18.3 ps setup, +0.5 ps hold), but flat timing of both
+of IR drop on VDD against its 0.85% share. The top's timing checks alone (sign-off
+with ``--only`` on its timing groups) passed on the partition's views
+(+18.3 ps setup, +0.5 ps hold), but flat timing of both
 levels missed setup by 1.5 ps from an idle scan input into a partition's scan
 chain::
 
@@ -73,7 +74,9 @@ which every further round of the router kept. Routing the two nets again
 moved the short to another scan enable net at the same place. The route stage
 now takes the wires of every net within 2 um of such a short and routes them
 again on their guides. Release 1.2's routes have no short, so its layouts
-stay byte for byte (``check-release-layouts``).
+stay byte for byte (``check-release-layouts``). The ECO stage then ended at
++8.5 ps of setup and +4.9 ps of hold by the flow's own timing, the scan
+inputs at 290 ps.
 
 Sign-off
 --------
