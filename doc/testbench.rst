@@ -337,6 +337,9 @@ bench against a fixed draw of mutants. The table gives the mutants of that
 draw that only the checks of exact ``last_seen`` and of saturated ways
 catch, and every mutant that survives, with the reason that no port can
 show it.
+The 1.2 GHz grade's sign-off draws the same mutants at both levels, and
+with ``test=pace_reset`` in place of ``test=reset_both`` every mutant had the
+same verdict as in release 1.2 (run record 1.2 GHz grade).
 
 .. list-table::
    :header-rows: 1
