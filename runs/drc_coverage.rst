@@ -121,3 +121,32 @@ Full coverage was not reached at either level: about 42% of the slice's
 windows and 50% of the top's have not been checked by the deck, the
 slice's own windows wholly under its macros among them, and further seeds
 add few windows. The deck was not run over the whole die at either level.
+
+1.2 GHz grade
+-------------
+
+The grade's layouts of the run record 1.2 GHz grade (commit ``161f8c4``) were
+drawn with further seeds in the same way, on 25 December from 09:53 to 11:11
+UTC, the partition's seeds 1 to 5 and the top's seeds 1 to 3, each in its own
+``--out`` at 7 cores. Every draw passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows drawn at least once
+     - Of the windows not wholly under a macro
+   * - ``dta_slice_1200``
+     - 6 (the sign-off run and seeds 1 to 5)
+     - 119 of 252, about 47%
+     - 119 of 212, about 56%
+   * - ``dta_1200``
+     - 4 (the sign-off run and seeds 1 to 3)
+     - 475 of 1,260, about 38%
+     - 224 of 300, about 75%
+
+As in release 1.2, no draw took a partition window wholly under a memory
+macro (40 such windows), and the undrawn windows are about 53% of the
+partition's and 62% of the top's, most of the top's wholly under the
+partitions and the queue macros.
