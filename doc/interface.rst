@@ -26,10 +26,11 @@ Clocks and resets
      - Register port reset, active low, synchronized into both domains.
        Minimum low time 4 ``clk_reg`` cycles.
 
-Both clocks must run while their resets are low. A reset takes effect within
-5 rising edges of its own clock after its pin falls, through the synchronizer
-and the distribution registers, and is released as many edges after the pin
-rises. The ports behave as the chapter Resets gives from then on. From
+Both clocks must run while their resets are low. ``clk_reg`` may stop
+between accesses, while ``reg_req`` and ``reg_ack`` are low. A reset takes
+effect within 5 rising edges of its own clock after its pin falls, through
+the synchronizer and the distribution registers, and is released as many
+edges after the pin rises. The ports behave as the chapter Resets gives from then on. From
 power-up until the first reset has taken effect, every output is undefined.
 The minimum low times are derived in the specification (chapter Resets) from
 the synchronizer and distribution depths.
@@ -327,8 +328,12 @@ All register port signals are sampled and driven on the rising edge of
 #. The host drops ``reg_req``.
 #. The block drops ``reg_ack``. The host may then start the next access.
 
-An access takes about 5 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
-The block takes no request while either reset is in effect in either domain.
+``reg_ack`` rises on the fourth rising edge of ``clk_reg`` after the edge
+that first samples ``reg_req`` high, or on the fifth if the acknowledge
+synchronizer loses an edge. It rises later only while a reset of either
+domain holds the access. The block takes no request while either reset is in
+effect in either domain. The host drops ``reg_req`` while ``rst_reg_n`` is
+low. A request that is high after the reset starts a new access.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -376,7 +381,9 @@ The block takes no request while either reset is in effect in either domain.
      - ``STATUS``
      - ro
      - 0x0
-     - [0] ``init_done``, [1] ``flush_busy``, [14:8] report queue entries
+     - [0] ``init_done``, [1] ``flush_busy``, [14:8] reports in the
+       64-entry report queue, not counting the report that the pacer has
+       read ahead or the one in the output register
    * - 0x0100 + 16 *s*
      - ``HITS``\ *s*
      - rw
@@ -413,14 +420,16 @@ The block takes no request while either reset is in effect in either domain.
      - 0
      - reports transferred on the output
 
-Unused bits read 0. Other addresses read 0 and ignore writes, and are
-acknowledged like the others.
+Unused bits read 0. Written bits outside a register's field are ignored,
+and the clamps act on the field. Other addresses read 0 and ignore writes,
+and are acknowledged like the others.
 
 ECO 1 (release 1.2) changes only the reset value of ``PACE_RATE``, from 256
 to 64. The CPU mirror port's receiver takes at most one report in four cycles
-until software has set it up, so after reset the pacer holds the output to
-that rate, and software writes the rate that it wants as before. Release 1.1
-resets ``PACE_RATE`` to 256.
+until software has set it up. After reset the output keeps to
+16 + *n* / 4 + 1 reports in any *n* cycles, so one report in four cycles
+follows a first burst from the full bucket (Token bucket), and software
+writes the rate that it wants as before. Release 1.1 resets ``PACE_RATE`` to 256.
 
 Statistics counters are 32 bits wide and wrap. A write of any value clears a
 counter: it then holds the count of the cycle in which the write takes
@@ -432,18 +441,24 @@ A configuration write takes effect in the slices at most 4 core cycles
 after the core takes the access. Events already inside a slice may be processed with
 the old or the new value. Changing ``TICK_SHIFT`` while entries are valid
 leaves their ages undefined until they are next seen or evicted. A write to
-``CTRL.enable`` during a flush takes effect after the flush. The token bucket
-takes a new rate or depth from the next cycle, and a depth below the current
-token count lowers the count to the depth.
+``CTRL.enable`` during a flush takes effect after the flush. ``CTRL`` reads
+the value last written. The token bucket takes a new rate or depth from the
+next cycle, and a depth below the current token count lowers the count to
+the depth.
 
 Token bucket
 ------------
 
-The pacer holds a token count with 8 fractional bits. Each cycle it adds
-``PACE_RATE`` / 256 tokens, up to ``PACE_DEPTH``. Moving a report to the
-output register takes one whole token. The bucket is full after reset. Over
-any window of *n* cycles, at most ``PACE_DEPTH`` + *n* * ``PACE_RATE`` / 256
-+ 1 reports are transferred. With ``PACE_RATE`` = 0 no report leaves once
+The pacer holds a token count with 8 fractional bits. A report moves to the
+output register when the count at the start of the cycle holds a whole
+token, and takes one token. The cycle's ``PACE_RATE`` / 256 is then added
+and the count capped at ``PACE_DEPTH``. So at a depth of 1, while reports
+wait and ``rpt_ready`` is high, one report leaves every ceil(256 /
+``PACE_RATE``) cycles: ``PACE_RATE`` 255 gives one report in two cycles. At
+a depth of 2 or more, a waiting output carries ``PACE_RATE`` / 256 reports
+per cycle. The bucket is full after reset. Over any window of *n* cycles,
+at most ``PACE_DEPTH`` + *n* * ``PACE_RATE`` / 256 + 1 reports are
+transferred. With ``PACE_RATE`` = 0 no report leaves once
 the bucket is empty.
 
 Resets
@@ -459,7 +474,7 @@ Resets
      - every core register: input buffers, crossbar, slices, report queue,
        pacer, configuration and statistics. The tables are cleared by the
        initialization sweep after it.
-     - ``evN_ready`` falls within 3 rising edges after ``rst_core_n``
+     - ``evN_ready`` falls within 4 rising edges after ``rst_core_n``
        falls and rises once the sweep ends. Events transferred before it
        falls are lost with the rest of the core state. ``rpt_valid`` is low
        from the edge at which the reset takes effect. A register access waits until the core is out of reset,

@@ -485,11 +485,16 @@ bundle has been stable in its registers for at least one ``clk_reg`` period.
      - none
      - the bundle, when the synchronized request is high, the core
        acknowledge is low and the core is out of reset
-   * - core acknowledge and read data
+   * - core acknowledge
      - ``clk_core``
      - ``rst_reg_n``, core copy
      - set when the access is done, cleared when the synchronized request
        falls
+   * - core read data
+     - ``clk_core``
+     - none
+     - the read value, when the access is done. It keeps its value through a
+       core reset, as the crossing depends on.
    * - acknowledge synchronizer
      - ``clk_reg``
      - none
@@ -504,12 +509,15 @@ bundle has been stable in its registers for at least one ``clk_reg`` period.
      - the core read data, when the synchronized acknowledge rises
 
 The paths of the bundle into the core and of the read data back into
-``clk_reg`` carry a maximum delay of 9 ns, one ``clk_reg`` period less 1 ns
-for the difference in insertion delay between the two clock trees, which
-the bound does not count. The bundle has thus settled at the core before
-the second request flop launches. The read data is held in the core from
-before the acknowledge rises, and the acknowledge needs two ``clk_reg``
-edges to cross, so it has settled too. The request and acknowledge paths
+``clk_reg`` carry a maximum delay of 5 ns, half a ``clk_reg`` period, in the
+function-mode and shift-mode constraints and so in the hand-off SDC. The
+request leaves a ``clk_reg`` period after the bundle, and the read data is
+loaded only after the synchronized acknowledge, so half a period is enough,
+and the other half covers the difference in insertion delay between the two
+clock trees, which the bound does not count. The bundle has thus settled at
+the core before the second request flop launches. The read data is held in
+the core from before the acknowledge rises, and the acknowledge needs two
+``clk_reg`` edges to cross, so it has settled too. The request and acknowledge paths
 into their synchronizers are bounded at one ``clk_core`` period.
 
 The handshake state on both sides belongs to ``rst_reg_n``, which is
